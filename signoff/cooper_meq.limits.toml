@@ -63,3 +63,7 @@ max = 10
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 109250

@@ -20,3 +20,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.7
+
+[[goal]]
+figure = "die_area_um2"
+max = 6032
