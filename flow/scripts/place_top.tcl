@@ -17,6 +17,11 @@ remove_buffers
 # because the first top run's detailed route left shorts on M3 and
 # end-of-line markers on M2 and M4 where the spine's cells stood densest.
 # Every later stage sets the same padding before it legalizes.
+#
+# The adaptation core is placed freely. Held in a region of 220 um about the
+# spine's middle for its tap broadcast, placement read -100.7 ps (the end
+# tiles' symbols into its per-lane error terms), and with only the tap bank
+# held there -337.6 ps, against -11.2 ps placed freely (run 19).
 set placement_density $::env(PLACE_DENSITY)
 set_placement_padding -global -right 1
 global_placement -timing_driven -density $placement_density -pad_right 1
@@ -48,9 +53,10 @@ set synchronizers [scan_synchronizers [concat $core_flops $cfg_flops] {*_sync/*}
 # ----------------------------------------------------------------------------
 # Core chains
 # ----------------------------------------------------------------------------
-# Core chain c runs from scan_in[c] through a share of the top's core flops
-# into its three tile chains, which the RTL links to scan_out[c]. The shares
-# are cut from one serpentine over 10.8 um columns, so share c lies near the
+# Core chain c runs from scan_in[c] through its three tile chains, as the
+# RTL links them, and then through a share of the top's core flops to
+# scan_out[c]. The tiles' scan pins then stay as in the RTL. The shares are
+# cut from one serpentine over 10.8 um columns, so share c lies near the
 # tile column of chain c.
 set tile_chain_length {}
 set in [open $tile_dir/scan_chains.txt]
@@ -63,6 +69,7 @@ close $in
 
 set core_chains 16
 set tile_master [[ord::get_db] findMaster meq_tile]
+set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set units [scan_units [scan_serpentine $core_flops 10800 columns] $synchronizers]
 set chain_file [open $level_dir/scan_chains.txt w]
 set lengths {}
@@ -89,23 +96,20 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     if {[llength $tile_pins] != 1} {
         error "place_top.tcl: scan_in\[$chain\] reaches [llength $tile_pins] tile pins"
     }
-    set tile_pin [lindex $tile_pins 0]
-    set head [$tile_pin getNet]
-    $tile_pin disconnect
-    $tile_pin connect [scan_thread $share $head]
 
     # Follow the chain through the tiles to its port.
-    set length [llength $share]
+    set length 0
     set path {}
-    set element $tile_pin
+    set element [lindex $tile_pins 0]
     while {$element ne ""} {
         regexp {scan_in\[(\d+)\]} [[$element getMTerm] getName] -> tile_chain
         set tile [$element getInst]
         incr length [dict get $tile_chain_length $tile_chain]
         lappend path "[$tile getName] chain $tile_chain"
+        set last_out [$tile findITerm "scan_out\[$tile_chain\]"]
         set element ""
         set ports {}
-        foreach net [scan_buffered_nets [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]] {
+        foreach net [scan_buffered_nets [$last_out getNet]] {
             foreach iterm [$net getITerms] {
                 if {[string match scan_in* [[$iterm getMTerm] getName]]} {
                     set element $iterm
@@ -120,13 +124,28 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
         error "place_top.tcl: core chain $chain ends at '$ports'"
     }
 
+    # The last tile's scan output now feeds the share, whose last flop
+    # drives the port through a buffer.
+    set port_net [$last_out getNet]
+    $last_out disconnect
+    set tail_net [odb::dbNet_create $block scan_tile_out_$chain]
+    $last_out connect $tail_net
+    set share_net [scan_thread $share $tail_net]
+    set buffer [odb::dbInst_create $block $link_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $share_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [[lindex $share end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr length [llength $share]
+
     lappend lengths $length
     puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
-    foreach inst $share {
-        puts $chain_file "  [$inst getName]"
-    }
     foreach step $path {
         puts $chain_file "  $step"
+    }
+    foreach inst $share {
+        puts $chain_file "  [$inst getName]"
     }
 }
 if {$next_unit != [llength $units]} {
