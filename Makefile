@@ -264,9 +264,9 @@ $(TOP)/5_1_route.spef: $(TOP)/5_1_route.odb $(SCRIPTS)/extract.tcl
 
 # Setup and hold ECO on the routed top with its extracted wires
 $(TOP)/5_route.hash: $(TOP)/5_1_route.spef FORCE
-	$(call stamp,$@,$(TOP)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco_top.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$@,$(TOP)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
 $(TOP)/5_route.odb: $(TOP)/5_route.hash
-	$(call openroad_stage,$(TOP),$(SCRIPTS)/eco_top.tcl,5_2_eco)
+	$(call openroad_stage,$(TOP),$(SCRIPTS)/eco.tcl,5_2_eco)
 
 $(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
 	$(call stamp,$@,$(TOP)/5_route.hash $(COMMON) $(SCRIPTS)/final.tcl,$(DONT_USE_CELLS))

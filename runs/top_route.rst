@@ -274,7 +274,7 @@ On the extracted wires the routed top read -103.1 ps at SS (TNS -9.06 ns),
 against -39.9 ps at global route. The resizer's repair on the routed
 database stopped with RSZ-0074 (it builds trees from the global routes, and
 a net's guides reached 2 of its 11 pins), with buffering and cloning left out
-too. The ECO (``eco_top.tcl``) therefore swaps every cell on a path that
+too. The ECO (then ``eco_top.tcl``, now ``eco.tcl``) therefore swaps every cell on a path that
 misses setup at SS to its SLVT twin, which keeps the footprint and pins, so
 no cell moves and no wire changes:
 

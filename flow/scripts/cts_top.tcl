@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_top.tcl  Top clock trees and repair at SS and FF
+# cts_top.tcl  Top clock distribution and repair at SS and FF
 # ============================================================================
 
 source [file dirname [info script]]/corners.tcl
@@ -7,7 +7,7 @@ read_corner_views {slow fast}
 load_stage $level_dir/3_place.odb
 set_placement_padding -global -right 1
 
-# The tree is estimated on M5, whose resistance is a third of the
+# Clock wires are estimated on M5, whose resistance is a third of the
 # platform's default for clock wires.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,149 +15,476 @@ set report_dir $level_dir/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Helpers
 # ----------------------------------------------------------------------------
-# The tree builder puts the SRAMs on the macro tree with the tiles, which it
-# leads by the tiles' insertion delay, and would clock the SRAMs about that
-# much before the top's registers. Their clock pins are taken off clk_core
-# for the build and joined to the register tree afterwards.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-        set iterm [$inst findITerm clk]
-        if {[[$iterm getNet] getName] ne "clk_core"} {
-            error "cts_top.tcl: [$inst getName] is clocked by [[$iterm getNet] getName]"
-        }
-        $iterm disconnect
-        lappend sram_pins $iterm
-    }
-}
-if {[llength $sram_pins] != 2} {
-    error "cts_top.tcl: [llength $sram_pins] SRAM clock pins"
-}
-
-# ----------------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------------
-# Each tile's clock pin is a macro sink whose timing model gives the tile's
-# own tree (max_clock_tree_path), so the builder leads it by that delay and
-# the tile's registers line up with the top's.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
-
-write_db $level_dir/4_1_tree.odb
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto the tree
-# ----------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
-# ungated part of the clk_core tree: a net that reaches the port through
-# buffers alone and clocks scan flops or clock gates. The net is chosen so
-# that the SRAM's estimated arrival lies 40 ps before the mean register
-# arrival at SS, which leaves the SRAM inputs the hold time that they need,
-# and the wire to the new buffer is counted at 1 ps/um.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-
 proc pin_location {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc driver_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Rising clock arrival of clk_core at a pin, in ps at the given corner, or
+# an empty string for a pin that the clock does not reach.
+proc pin_arrival {pin_name corner} {
+    set pin [get_pins $pin_name]
     set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $arrivals clk_core slow]} {
+    if {![dict exists $arrivals clk_core $corner]} {
         return ""
     }
-    return [expr {[dict get $arrivals clk_core slow] * 1e12}]
+    return [expr {[dict get $arrivals clk_core $corner] * 1e12}]
 }
 
-set candidates {}
-foreach net [$block getNets] {
-    set driver ""
-    set sinks {}
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isOutputSignal] && [string match BUFx*_ASAP7_75t_* $master]} {
-            set driver $iterm
-        }
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} $master]} {
-            lappend sinks $iterm
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    if {$driver eq "" || [llength $sinks] == 0} {
-        continue
-    }
-    set root ""
-    set trace [[$driver getInst] findITerm A]
-    while {$trace ne "NULL" && [$trace getNet] ne "NULL"} {
-        set up_net [$trace getNet]
-        set up_driver ""
-        foreach iterm [$up_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set up_driver $iterm
-            }
-        }
-        if {$up_driver eq ""} {
-            set root [$up_net getName]
-            break
-        }
-        if {![string match BUFx*_ASAP7_75t_* [[[$up_driver getInst] getMaster] getName]]} {
-            break
-        }
-        set trace [[$up_driver getInst] findITerm A]
-    }
-    if {$root eq "clk_core"} {
-        lappend candidates [list $net $driver $sinks [driver_arrival $driver]]
-    }
-}
-if {[llength $candidates] == 0} {
-    error "cts_top.tcl: no ungated net of the clk_core tree"
+    return ""
 }
 
-set target [expr {[mean_clock_arrival clk_core slow] - 40.0}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach iterm $sram_pins {
+# Places a clock buffer at x y (um) on input_net and returns its output net.
+proc clock_buffer {name master_name x y input_net} {
+    global block
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * 1000 / 54) * 54}] [expr {round($y * 1000 / 270) * 270}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Puts count buffers of master_name in front of the given load pins, beside
+# the pins' present driver, and returns the new buffers.
+proc delay_loads {load_pins count master_name name} {
+    set driver [net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]]
+    lassign [[$driver getInst] getLocation] x y
+    set added {}
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master_name -load_pins $load_pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        set load_pins [get_pins "[$buffer getName]/A"]
+        lappend added $buffer
+    }
+    return $added
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [get_pins [iterm_name $iterm]]
+        }
+    }
+    return $loads
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of clk_core
+# ----------------------------------------------------------------------------
+# The tiles come off clk_core for a trunk of their own, because the
+# builder would otherwise lead them by their insertion delay and pad the
+# register tree with delay chains ahead of its clock gates, which run in
+# idle. The SRAMs, which have no insertion delay, stay with the registers.
+set clock_net [$block findNet clk_core]
+set tile_pins {}
+set sram_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "meq_tile"} {
+        lappend tile_pins $iterm
+    } elseif {$master eq "fakeram_256x64"} {
+        lappend sram_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+if {[llength $tile_pins] != 12 || [llength $sram_pins] != 2} {
+    error "cts_top.tcl: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins on clk_core"
+}
+foreach iterm [concat $tile_pins $sram_pins $register_pins] {
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# From clk_core on the west edge the trunk runs along the middle of the
+# spine to its centre, with one repeater halfway. A BUFx12 stage takes
+# about 35 ps at SS, so the tree has few stages and long wires. At the
+# centre it splits into the register tree and the tile tree.
+set die        [$block getDieArea]
+set spine_y    {}
+set tile_x     {}
+foreach iterm $tile_pins {
     lassign [pin_location $iterm] x y
-    set best ""
-    set best_error 0
-    foreach candidate $candidates {
-        lassign $candidate net driver sinks arrival
-        if {$arrival eq ""} {
+    lappend spine_y [expr {$y / 1000.0}]
+    lappend tile_x  [expr {$x / 1000.0}]
+}
+set spine_middle [expr {([tcl::mathfunc::min {*}$spine_y] + [tcl::mathfunc::max {*}$spine_y]) / 2}]
+set centre_x     [expr {([tcl::mathfunc::min {*}$tile_x] + [tcl::mathfunc::max {*}$tile_x]) / 2}]
+set port_y       [expr {[[[$block findBTerm clk_core] getBBox] yMin] / 1000.0}]
+
+set trunk_master BUFx12_ASAP7_75t_L
+set net [clock_buffer clock_root $trunk_master 10.0 $port_y $clock_net]
+set net [clock_buffer clock_trunk $trunk_master [expr {($centre_x + 10.0) / 2}] $spine_middle $net]
+set centre_net [clock_buffer clock_centre $trunk_master $centre_x $spine_middle $net]
+
+# ----------------------------------------------------------------------------
+# Tile tree
+# ----------------------------------------------------------------------------
+# An H-tree on the spine's middle line: the centre feeds the middle column
+# buffer of each half, which feeds the three column buffers of its half,
+# and each column buffer the clock pins of its two tiles.
+set columns {}
+foreach iterm $tile_pins {
+    lassign [pin_location $iterm] x y
+    dict lappend columns [expr {$x / 1000.0}] $iterm
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 6} {
+    error "cts_top.tcl: tile clock pins in [llength $column_x] columns"
+}
+set tile_net [clock_buffer clock_tiles $trunk_master [expr {$centre_x + 1.0}] $spine_middle $centre_net]
+foreach half {west east} members [list [lrange $column_x 0 2] [lrange $column_x 3 5]] {
+    set half_net [clock_buffer clock_tiles_$half $trunk_master [lindex $members 1] $spine_middle $tile_net]
+    foreach x $members {
+        set column [lsearch -exact $column_x $x]
+        set column_net [clock_buffer clock_column_$column BUFx8_ASAP7_75t_L $x $spine_middle $half_net]
+        foreach iterm [dict get $columns $x] {
+            $iterm connect $column_net
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# The builder makes the register tree from a root at the spine's centre, and
+# a tree behind each clock gate. With the nets named, it leaves the trunk
+# as built and does not balance the gated branches against each other, so
+# they are balanced below.
+set register_net [clock_buffer clock_registers $trunk_master [expr {$centre_x - 1.0}] $spine_middle $centre_net]
+foreach iterm [concat $register_pins $sram_pins] {
+    $iterm connect $register_net
+}
+
+set tree_nets [list [$register_net getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_nets [$gated getName]
+        }
+    }
+}
+set cfg_net [[$block findBTerm clk_cfg] getNet]
+lappend tree_nets [$cfg_net getName]
+
+detailed_placement
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+
+write_db $level_dir/4_1_tree.odb
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+# Each scan flop belongs to the clock gate that it follows, or to the leaf
+# net of the ungated tree that clocks it.
+proc register_groups {} {
+    global block
+    set groups {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        set distance ""
-        foreach sink [concat [list $driver] $sinks] {
-            lassign [pin_location $sink] sink_x sink_y
-            set length [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / 1000.0}]
-            if {$distance eq "" || $length < $distance} {
-                set distance $length
+        set leaf [$clock_pin getNet]
+        set key ""
+        set trace $clock_pin
+        for {set depth 0} {$depth < 40} {incr depth} {
+            set net [$trace getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+                set key [list gate [$driver_inst getName]]
+                break
+            }
+            set trace [$driver_inst findITerm A]
+            if {$trace eq "NULL"} {
+                break
             }
         }
-        set estimate [expr {$arrival + $distance + 20.0}]
-        set error [expr {abs($estimate - $target)}]
-        if {$best eq "" || $error < $best_error} {
-            set best [list $net $distance $estimate]
-            set best_error $error
+        if {$key eq ""} {
+            set key [list leaf [$leaf getName]]
+        }
+        dict lappend groups $key $inst
+    }
+    return $groups
+}
+
+proc group_arrival {insts corner} {
+    set sum 0.0
+    set count 0
+    foreach inst $insts {
+        set arrival [pin_arrival "[$inst getName]/CLK" $corner]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
         }
     }
-    lassign $best net distance estimate
-    set sram [$iterm getInst]
-    set buffer [odb::dbInst_create $block $buffer_master "[$sram getName]_clock_buffer"]
-    $buffer setLocation [expr {$x - 1000}] $y
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block "[$sram getName]_clock"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $sram_net
-    $iterm connect $sram_net
-    puts [format "SRAM %s clock buffer on %s, %.1f um away, estimate %.1f ps against %.1f ps" \
-        [$sram getName] [$net getName] $distance $estimate $target]
+    return [expr {$count ? $sum / $count : ""}]
 }
+
+# ----------------------------------------------------------------------------
+# Balance of tiles and registers
+# ----------------------------------------------------------------------------
+# A tile's registers follow its clock pin by the tile's own tree, taken as
+# the middle of the tile model's shortest and longest clock tree paths. The
+# register tree or the tile tree, whichever is early, gets small delay
+# buffers at its root, where they run in idle, so they are few.
+proc tile_tree_delay {corner} {
+    global tile_dir
+    set in [open $tile_dir/meq_tile_$corner.lib]
+    set text [read $in]
+    close $in
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+        if {![regexp $pattern $text -> value]} {
+            error "cts_top.tcl: no $kind in meq_tile_$corner.lib"
+        }
+        lappend delays $value
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+set tile_delay [tile_tree_delay slow]
+
+proc tile_register_arrival {corner tile_delay} {
+    global block
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "meq_tile"} {
+            set sum [expr {$sum + [pin_arrival "[$inst getName]/clk_core" $corner] + $tile_delay}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers on the clk_core port paths (samples, symbols and core scan
+# chains), found through the combinational cells between them and the
+# ports. The register port and chain 16 belong to clk_cfg.
+proc port_registers {} {
+    global block
+    set found {}
+    set visited {}
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || ![regexp {^(smp_|sym_|scan_in|scan_out)} $name] ||
+            [regexp {\[16\]$} $name]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
+    }
+    while {[llength $forward]} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        if {[dict exists $visited f$net]} {
+            continue
+        }
+        dict set visited f$net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set found [$inst getName] 1
+            } elseif {![$inst isBlock] && ![string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend forward [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    while {[llength $backward]} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        if {[dict exists $visited b$net]} {
+            continue
+        }
+        dict set visited b$net 1
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            dict set found [$inst getName] 1
+        } elseif {![$inst isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend backward [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_registers [port_registers]
+puts "[dict size $port_registers] registers on port paths"
+
+# ----------------------------------------------------------------------------
+# Balance of the gated groups
+# ----------------------------------------------------------------------------
+# Each gated group is brought to one target by delay buffers behind its
+# gate, where they stop with the gate. A group that clocks port registers
+# is measured by those alone. The target is the mean register arrival, or
+# the latest port group less 12 ps where that is later (run 19's first tree:
+# the 384 symbol output registers 67 ps after the mean), so that the port
+# registers end within the port window. Ungated leaves are left as built,
+# since their buffers would run in idle.
+set delay_master BUFx2_ASAP7_75t_L
+set balance_step 22.0
+set group_arrivals {}
+set target [mean_clock_arrival clk_core slow]
+dict for {key insts} [register_groups] {
+    lassign $key kind name
+    if {$kind ne "gate"} {
+        continue
+    }
+    set members {}
+    foreach inst $insts {
+        if {[dict exists $port_registers [$inst getName]]} {
+            lappend members $inst
+        }
+    }
+    set port_group [expr {[llength $members] > 0}]
+    if {!$port_group} {
+        set members $insts
+    }
+    set arrival [group_arrival $members slow]
+    if {$arrival eq ""} {
+        continue
+    }
+    dict set group_arrivals $name [list $arrival [llength $insts]]
+    if {$port_group} {
+        set target [expr {max($target, $arrival - 12.0)}]
+    }
+}
+# The ungated registers hang on a subtree of their own below
+# clock_registers, whose root gets the delay that they need. It runs in
+# idle, but it is one chain for all of them.
+proc subtree_root {inst} {
+    set iterm [$inst findITerm CLK]
+    set root ""
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set driver_inst [$driver getInst]
+        if {[$driver_inst getName] eq "clock_registers"} {
+            return $root
+        }
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+            return ""
+        }
+        set root $driver_inst
+        set iterm [$driver_inst findITerm A]
+    }
+    return ""
+}
+set ungated {}
+dict for {key insts} [register_groups] {
+    lassign $key kind name
+    if {$kind eq "leaf"} {
+        foreach inst $insts {
+            set root [subtree_root $inst]
+            if {$root ne ""} {
+                dict lappend ungated [$root getName] $inst
+            }
+        }
+    }
+}
+dict for {root insts} $ungated {
+    set arrival [group_arrival $insts slow]
+    set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
+    if {$count > 0} {
+        delay_loads [get_pins $root/A] $count $delay_master clock_ungated
+    }
+    puts [format "ungated subtree %s: %d registers at %.1f ps against %.1f ps, %d delay buffers ahead of it" \
+        $root [llength $insts] $arrival $target [expr {max($count, 0)}]]
+}
+
+dict for {name entry} $group_arrivals {
+    lassign $entry arrival size
+    set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
+    if {$count <= 0} {
+        continue
+    }
+    set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
+    delay_loads [net_loads $gated_net] $count $delay_master clock_balance
+    puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers behind it" \
+        $name $size $arrival $target $count]
+}
+estimate_parasitics -placement
+puts [format "clk_core mean register arrival after the gated groups: %.1f ps at SS" [mean_clock_arrival clk_core slow]]
+
+# The tiles and the registers are then balanced at their roots.
+for {set round 0} {$round < 12} {incr round} {
+    set register_arrival [mean_clock_arrival clk_core slow]
+    set tile_arrival     [tile_register_arrival slow $tile_delay]
+    set gap [expr {$tile_arrival - $register_arrival}]
+    puts [format "balance %d: registers %.1f ps, tile registers %.1f ps at SS (tile tree %.1f ps)" \
+        $round $register_arrival $tile_arrival $tile_delay]
+    if {abs($gap) < 12.0} {
+        break
+    }
+    if {$gap > 0} {
+        delay_loads [get_pins clock_registers/A] 1 $delay_master clock_register_delay
+    } else {
+        delay_loads [get_pins clock_tiles/A] 1 $delay_master clock_tile_delay
+    }
+    estimate_parasitics -placement
+}
+
 
 detailed_placement
 
@@ -166,127 +493,101 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the SDC is read again with the tree
 # built, and takes the mean register arrival at every corner.
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/$level.sdc
-foreach port {scan_en scan_mode} {
-    unset_case_analysis [get_ports $port]
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Clock gate and SRAM skew
-# ----------------------------------------------------------------------------
-# The builder balances the gated branches against each other coarsely: after
-# run 13's tree the registers behind the top's gates arrived between 532 and
-# 610 ps at SS, and the accumulators behind two of the four index gates 46 ps
-# before the E4 registers that feed them. The SRAMs' own buffers come out
-# early as well (run 14: the east SRAM 92 ps before the mean, its write data
-# -65.7 ps at global route). A clock gate or SRAM whose inputs have less
-# setup slack than its outputs gets delay buffers on its clock pin, each
-# worth about 24 ps at SS, up to 72 ps. A gate's inputs are its registers'
-# data pins and its own enable, whose gating check follows the gate's
-# clock. Hold is repaired afterwards.
-proc clock_gate_registers {} {
-    global block
-    set groups {}
-    foreach inst [$block getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set trace $clock_pin
-        for {set depth 0} {$depth < 40} {incr depth} {
-            set net [$trace getNet]
-            if {$net eq "NULL"} {
-                break
-            }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq ""} {
-                break
-            }
-            set driver_inst [$driver getInst]
-            if {[string match ICG* [[$driver_inst getMaster] getName]]} {
-                dict lappend groups [$driver_inst getName] $inst
-                break
-            }
-            set trace [$driver_inst findITerm A]
-            if {$trace eq "NULL"} {
-                break
-            }
-        }
+proc read_constraints {} {
+    global project_dir level
+    set ::clock_tree_built 1
+    read_sdc $project_dir/constraints/$level.sdc
+    foreach port {scan_en scan_mode} {
+        unset_case_analysis [get_ports $port]
     }
-    return $groups
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 }
+read_constraints
 
+# ----------------------------------------------------------------------------
+# Useful skew at clock gates and SRAMs
+# ----------------------------------------------------------------------------
+# A gate or SRAM whose inputs have less setup slack than its outputs gets
+# delay buffers, each worth about 22 ps at SS, up to three. Where the worst
+# input is the gate's own enable they go ahead of the gate, and otherwise
+# behind it. Groups with a register on a port path are left alone, because
+# port budgets count from the mean arrival and their registers must stay
+# within 30 ps of it.
 proc worst_pin_slack {insts pin_patterns} {
     set worst ""
+    set worst_pin ""
     foreach inst $insts {
         foreach pattern $pin_patterns {
             foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
                 set slack [get_property $pin slack_max]
                 if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
                     set worst $slack
+                    set worst_pin [get_full_name $pin]
                 }
             }
         }
     }
-    return $worst
+    return [list $worst $worst_pin]
 }
 
-# Clock pin, sinks, input pins and output pins of each group
+
 set skew_groups {}
-dict for {gate_name registers} [clock_gate_registers] {
-    set gate [$block findInst $gate_name]
-    lappend skew_groups [list "$gate_name/CLK" [concat [list $gate] $registers] {D ENA} {QN Q}]
+dict for {key insts} [register_groups] {
+    lassign $key kind name
+    if {$kind ne "gate"} {
+        continue
+    }
+    set on_port 0
+    foreach inst $insts {
+        if {[dict exists $port_registers [$inst getName]]} {
+            set on_port 1
+        }
+    }
+    if {$on_port} {
+        puts "skew: gate $name clocks port registers and keeps its arrival"
+        continue
+    }
+    set gate [$block findInst $name]
+    lappend skew_groups [list gate $name [concat [list $gate] $insts] {D ENA} {QN Q}]
 }
 foreach iterm $sram_pins {
     set sram [$iterm getInst]
-    lappend skew_groups [list "[$sram getName]/clk" [list $sram] {addr_in* wd_in* we_in ce_in} {rd_out*}]
+    lappend skew_groups [list sram [$sram getName] [list $sram] {addr_in* wd_in* we_in ce_in} {rd_out*}]
 }
 
-set skew_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set skew_step    24.0
-set skew_limit   3
-set skew_buffers {}
+set skew_step  22.0
+set skew_limit 3
+set skew_done  {}
 for {set round 0} {$round < 4} {incr round} {
     set inserted 0
     foreach group $skew_groups {
-        lassign $group clock_pin sinks input_pins output_pins
-        set slack_in  [worst_pin_slack $sinks $input_pins]
-        set slack_out [worst_pin_slack $sinks $output_pins]
+        lassign $group kind name sinks input_pins output_pins
+        lassign [worst_pin_slack $sinks $input_pins] slack_in pin_in
+        lassign [worst_pin_slack $sinks $output_pins] slack_out
         if {$slack_in eq "" || $slack_out eq "" || $slack_in >= 0.0} {
             continue
         }
         set count [expr {int((min($slack_out, 1000.0) - $slack_in) / 2.0 / $skew_step)}]
-        set done  [expr {[dict exists $skew_buffers $clock_pin] ? [dict get $skew_buffers $clock_pin] : 0}]
+        set done  [expr {[dict exists $skew_done $name] ? [dict get $skew_done $name] : 0}]
         set count [expr {min($count, $skew_limit - $done)}]
         if {$count <= 0} {
             continue
         }
-        # Beside the pin's present driver, which stands outside a macro
-        set pin_iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
-        set driver_inst ""
-        foreach iterm [[$pin_iterm getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver_inst [$iterm getInst]
-            }
+        if {$kind eq "sram"} {
+            set loads [get_pins "$name/clk"]
+            set where "ahead of the SRAM"
+        } elseif {[string match */ENA $pin_in]} {
+            set loads [get_pins "$name/CLK"]
+            set where "ahead of the gate"
+        } else {
+            set loads [net_loads [[[$block findInst $name] findITerm GCLK] getNet]]
+            set where "behind the gate"
         }
-        lassign [$driver_inst getLocation] x y
-        for {set i 0} {$i < $count} {incr i} {
-            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [$skew_master getName] \
-                -load_pins [get_pins $clock_pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name clock_skew -net_name clock_skew_net]]
-            [[$buffer findITerm Y] getNet] setSigType CLOCK
-        }
-        dict set skew_buffers $clock_pin [expr {$done + $count}]
-        puts [format "clock pin %s: input slack %.1f ps, output slack %.1f ps, %d delay buffers" \
-            $clock_pin $slack_in $slack_out $count]
+        delay_loads $loads $count $delay_master clock_skew
+        dict set skew_done $name [expr {$done + $count}]
+        puts [format "skew: %s, input slack %.1f ps at %s, output slack %.1f ps, %d delay buffers %s" \
+            $name $slack_in $pin_in $slack_out $count $where]
         incr inserted $count
     }
     if {$inserted == 0} {
@@ -295,51 +596,92 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     report_worst_slack -max
 }
+detailed_placement
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Port register window
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival, and sign-off holds the port
+# registers within 44 ps of it at every corner. A port register more than
+# 25 ps early at SS gets delay buffers on its own clock pin. Late ones are
+# reported.
+proc port_window {registers margin} {
+    global delay_master
+    set mean [mean_clock_arrival clk_core slow]
+    set early 0
+    set late 0
+    foreach name $registers {
+        set arrival [pin_arrival "$name/CLK" slow]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$arrival < $mean - $margin} {
+            set count [expr {min(3, max(1, int(($mean - $arrival) / 22.0 + 0.5)))}]
+            delay_loads [list [get_pins "$name/CLK"]] $count $delay_master clock_port
+            incr early
+        } elseif {$arrival > $mean + $margin} {
+            puts [format "port window: %s at %.1f ps, %.1f ps after the mean" $name $arrival [expr {$arrival - $mean}]]
+            incr late
+        }
+    }
+    puts [format "port window: mean %.1f ps at SS, %d early registers delayed, %d late" $mean $early $late]
+    return $early
+}
+for {set round 0} {$round < 3} {incr round} {
+    if {[port_window [dict keys $port_registers] 25.0] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
 
 # The mean register arrival has moved, so the port budgets are taken again.
-read_sdc $project_dir/constraints/$level.sdc
-foreach port {scan_en scan_mode} {
-    unset_case_analysis [get_ports $port]
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints
+write_db $level_dir/4_2_skew.odb
 
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-# The mean arrival at the top's registers, and the arrival at each tile and
-# SRAM clock pin, at each corner. A tile's registers follow its pin by the
-# tile's own tree, which the tile's sign-off run gives as its mean arrival.
-proc report_macro_arrivals {} {
-    global block
+# The mean arrival at the top's registers, the spread of the port registers
+# about it, and the arrival at each tile and SRAM clock pin, at each corner.
+proc report_arrivals {} {
+    global block port_registers
     foreach corner {slow fast} {
-        puts [format "clk_core mean register arrival at %s: %.1f ps" $corner \
-            [mean_clock_arrival clk_core $corner]]
+        set mean [mean_clock_arrival clk_core $corner]
+        set low ""
+        set high ""
+        dict for {name flag} $port_registers {
+            set arrival [pin_arrival "$name/CLK" $corner]
+            if {$arrival eq ""} {
+                continue
+            }
+            set offset [expr {$arrival - $mean}]
+            if {$low eq "" || $offset < $low} {
+                set low $offset
+            }
+            if {$high eq "" || $offset > $high} {
+                set high $offset
+            }
+        }
+        puts [format "clk_core mean register arrival at %s: %.1f ps, port registers %+.1f to %+.1f ps" \
+            $corner $mean $low $high]
     }
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        set pin_name [dict_get_default {meq_tile clk_core fakeram_256x64 clk} $master]
-        if {$pin_name eq ""} {
+        if {$master ni {meq_tile fakeram_256x64}} {
             continue
         }
-        set pin [get_pins "[$inst getName]/$pin_name"]
-        set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-        set arrivals [::clock_arrival::at_vertex $vertex rise]
+        set pin_name [dict get {meq_tile clk_core fakeram_256x64 clk} $master]
         set text ""
-        dict for {corner seconds} [dict get $arrivals clk_core] {
-            append text [format " %s %.1f ps" $corner [expr {$seconds * 1e12}]]
+        foreach corner {slow fast} {
+            append text [format " %s %.1f ps" $corner [pin_arrival "[$inst getName]/$pin_name" $corner]]
         }
         puts "clock pin [$inst getName]/$pin_name:$text"
     }
 }
-proc dict_get_default {dictionary key} {
-    if {[dict exists $dictionary $key]} {
-        return [dict get $dictionary $key]
-    }
-    return ""
-}
 report_clock_skew
-report_macro_arrivals
+report_arrivals
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -349,7 +691,7 @@ report_macro_arrivals
 repair_design
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 20 -setup_margin 0
-report_macro_arrivals
+report_arrivals
 
 detailed_placement
 optimize_mirroring

@@ -1,11 +1,13 @@
 # ============================================================================
-# eco.tcl  Hold ECO on a routed level with extracted parasitics
+# eco.tcl  Setup, hold and slew ECO on a routed level
 # ============================================================================
 
-# The routed level is timed at SS and FF on its extracted wires. Every
-# endpoint under the hold margin gets delay cells, new and resized cells are
-# legalized with the others locked, and only the nets whose pins were added,
-# moved or changed are routed again.
+# The routed level is timed at SS and FF on its extracted wires. Cells on
+# paths that miss setup at SS are swapped to their SLVT twins, which have
+# the same footprint and pins in this kit, so no cell moves and no wire
+# changes. Slew, capacitance and hold are then repaired with new and
+# resized cells, which are legalized with the others locked, and only the
+# nets whose pins were added, moved or changed are routed again.
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 read_corner_views {slow fast}
@@ -20,15 +22,71 @@ set_propagated_clock [all_clocks]
 set report_dir $level_dir/reports
 file mkdir $report_dir
 
-puts "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
+proc report_state {title} {
+    puts $title
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "slew violations [sta::max_slew_violation_count], capacitance violations\
+          [sta::max_capacitance_violation_count], fanout violations [sta::max_fanout_violation_count]"
+}
+report_state "before the ECO"
 foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay min -format end -group_path_count 5
+    report_checks -corner $corner -path_delay min_max -format end -group_path_count 5
 }
 
 # ----------------------------------------------------------------------------
-# Cells before the ECO
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+# The resizer's own setup repair stopped on run 16's routed top (RSZ-0074:
+# it builds trees from the global routes, and a net's guides reached 2 of
+# its 11 pins), so setup is mended by swaps, a round at a time.
+set db [ord::get_db]
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> function]} {
+                continue
+            }
+            # Clock tree cells keep their flavour.
+            set output_net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set output_net [$iterm getNet]
+                }
+            }
+            if {$output_net ne "" && [$output_net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set twin [$db findMaster ${function}_ASAP7_75t_SL]
+            if {$twin ne "NULL"} {
+                dict set candidates [$inst getName] [list $inst $twin]
+            }
+        }
+    }
+    if {[dict size $candidates] == 0} {
+        break
+    }
+    dict for {name entry} $candidates {
+        lassign $entry inst twin
+        $inst swapMaster $twin
+    }
+    incr swapped [dict size $candidates]
+    puts "round $round: [dict size $candidates] cells to SLVT"
+    report_worst_slack -max
+    report_tns
+}
+puts "eco.tcl: $swapped cells swapped to SLVT"
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
 # ----------------------------------------------------------------------------
 set before {}
 foreach inst [$block getInsts] {
@@ -38,10 +96,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The hold margin of 8 ps covers the difference to flat timing at the top,
-# where hold inside a block reads a few ps worse than alone. Setup may not
-# fall below zero at SS.
+# Slew and capacitance are repaired only where the extracted wires break a
+# limit, since the level was repaired on estimates before routing. The hold
+# margin of 8 ps covers the difference to flat timing at the top, where hold
+# inside a block reads a few ps worse than alone. Setup may not fall below
+# zero at SS.
 global_route -start_incremental
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+}
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
 # Only new and resized cells move in legalization.
@@ -91,5 +154,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route_level $report_dir/5_2_eco_drc.rpt
+
+report_state "after the ECO"
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay min_max -format end -group_path_count 5
+}
 
 write_db $level_dir/5_route.odb
