@@ -343,3 +343,6 @@ $(TOP)/reports/6_final.png: $(TOP)/6_final.gds $(SCRIPTS)/gds_image.py
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< \
 	    -rd png=$@ -rd width=2000 -rd height=800 -r $(SCRIPTS)/gds_image.py
+
+# Hand-off views
+include flow/views.mk

@@ -76,8 +76,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# The timing views of the top are written without a driver on the clocks,
+# because write_timing_model counts its delay into every arc of the model.
+if {![info exists ::env(TIMING_MODEL)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_cfg}]
+}
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

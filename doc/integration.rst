@@ -53,10 +53,78 @@ that budget or ignore them outside test.
 5. Hand-off views
 =================
 
-The tile's views are built by ``make views-tile gds-tile`` into
-``build/meq_tile/``: the abstract (``meq_tile.lef``), one timing model a
-corner (``meq_tile_slow.lib``, ``meq_tile_typical.lib`` and
-``meq_tile_fast.lib``), the GDS, the netlist and the SPEF. The top's GDS,
-netlist and SPEF are built by ``make gds-top`` into ``build/cooper_meq/``.
-The SDC is ``constraints/cooper_meq.sdc``, read with the environment variable
-``SIGNOFF_MODE`` set to ``func`` or ``shift``.
+5.1 Files
+---------
+
+The views of both levels are written from the final layouts by ``make
+handoff RUN=N``, where N names the run of those layouts. They go to
+``build/handoff/meq_tile/`` and ``build/handoff/cooper_meq/``, and
+``build/handoff/manifest.txt`` gives the size and SHA-256 of every file with
+the commit and the run. The views of a level are listed in the following
+table, with LEVEL standing for ``meq_tile`` or ``cooper_meq``.
+
+========================  ===================================================================
+File                      Content
+========================  ===================================================================
+LEVEL.gds.gz              Final layout with fill, compressed
+LEVEL.lef                 Abstract: outline, pins on their own layers and shapes, obstructions
+LEVEL_slow.lib            Timing model at SS (0.63 V, 100 C)
+LEVEL_typical.lib         Timing model at TT
+LEVEL_fast.lib            Timing model at FF
+LEVEL_clock.txt           Clock insertion delays at each corner
+LEVEL.v                   Logical netlist, without fill, decap, tap cells or supplies
+LEVEL_physical.v          Netlist of every cell with its supply pins
+LEVEL.spef                Extracted parasitics, for every corner
+LEVEL.sdc                 Constraints of both modes
+cooper_meq_pins.txt       Layer, shape and order along its edge of every top pin
+========================  ===================================================================
+
+The top's abstract closes M1 to M7 over the whole outline, except for a cut
+of one spacing around each pin on M4 and M7. Its VDD and VSS pins are the M9
+straps and the M8 straps below them, and M8 and M9 carry nothing else. The
+tile's abstract closes M1 to M6 over its pins too, as the top was built with
+it. The pin file is checked against the ports and formats of section 2 of
+the cooper-meq Interface when it is written.
+
+5.2 Modes, corners and clocks
+-----------------------------
+
+The SDC of a level is read with the environment variable ``SIGNOFF_MODE`` set
+to ``func`` or ``shift`` (``func`` when it is not set). Its port delays count
+from the mean clock arrival at the level's registers, which the file
+``/opt/signoff/sdc.tcl`` works out in the session that reads the SDC.
+
+Each timing model is written in a session with one corner loaded, from the
+extracted parasitics and the built clock tree, and without a driving cell on
+the clock ports. The scan controls are not held, so a model contains the
+shift paths too, at the functional period. The kit has one set of extraction
+rules, so one SPEF serves SS, TT and FF. The clock file gives the least and
+greatest clock tree path of each model and the mean arrival at the level's
+own registers, which the neighbouring blocks' registers are balanced to
+(section 2).
+
+5.3 Known limits of the views
+-----------------------------
+
+The views have the following known limits.
+
+- The SRAMs (``fakeram_256x64``) have no layout, so their cells in the top's
+  GDS are empty and the chip must merge the memory layout. Their timing comes
+  from one typical view, derated by 10% each way at every corner.
+- The SDCs need ``/opt/signoff/sdc.tcl``. Elsewhere, each ``at_mean_arrival``
+  call must be replaced by ``-clock`` and a ``-reference_pin`` on a register
+  at the mean arrival.
+- The timing models have no power data, their area is the cell area rather
+  than the outline, and VDD and VSS appear in them as plain input pins. The
+  reset and crossing bounds of the SDC become plain setup and hold arcs.
+- The clock tree path of the top's model ends at the clock pins of the tiles
+  and SRAMs and leaves out the tiles' own trees.
+- One SPEF stands for all corners, so the models differ in cell delays only.
+- The top's M8 and M9 straps stop short of the die edges (the M9 straps by
+  2.151 um) and do not join the neighbouring blocks by abutment. The chip
+  connects every block at its own M9 straps.
+- The abstracts state no symmetry, so the block is placed unrotated. They
+  carry no antenna data, as the kit has no antenna rules.
+- The views describe the layout of the run that the manifest names, with its
+  sign-off result. Paths inside the block are not in the timing models, so a
+  violation that sign-off finds inside the block does not show in them.

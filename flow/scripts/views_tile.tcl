@@ -26,6 +26,18 @@ if {$view_stage eq "6_final"} {
 set stage_input $::env(LEVEL_DIR)/$view_stage.odb
 source [file dirname [info script]]/load.tcl
 
+# VIEW_DIR takes the views to a folder other than the level's own, and
+# VIEW_SPEF names parasitics of the final layout extracted elsewhere. With
+# VIEW_CLOCK a model also gives its clock insertion delays in that file.
+set view_dir $level_dir
+if {[info exists ::env(VIEW_DIR)]} {
+    set view_dir $::env(VIEW_DIR)
+}
+set view_spef $level_dir/6_final.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+    set view_spef $::env(VIEW_SPEF)
+}
+
 # ----------------------------------------------------------------------------
 # Abstract or timing model
 # ----------------------------------------------------------------------------
@@ -34,7 +46,7 @@ if {$view eq "lef"} {
     # outline, so that the top routes no wire between the tile's own. The
     # pins on M4 and M5 stay reachable from the edge, as with the SRAM
     # macros.
-    set raw_lef $level_dir/meq_tile.raw.lef
+    set raw_lef $view_dir/meq_tile.raw.lef
     write_abstract_lef -bloat_occupied_layers $raw_lef
 
     set die    [$block getDieArea]
@@ -52,7 +64,7 @@ if {$view eq "lef"} {
     if {![regsub {  OBS\n.*?  END\n} $text $obstruction text]} {
         regsub {END meq_tile} $text "${obstruction}END meq_tile" text
     }
-    set out [open $level_dir/meq_tile.lef w]
+    set out [open $view_dir/meq_tile.lef w]
     puts -nonewline $out $text
     close $out
     file delete $raw_lef
@@ -61,11 +73,17 @@ if {$view eq "lef"} {
     # tree path is the tile's own insertion delay. Early views have an
     # ideal clock and placement parasitics.
     if {$view_stage eq "6_final"} {
-        read_spef $level_dir/6_final.spef
+        read_spef $view_spef
         set_propagated_clock [all_clocks]
     } else {
         estimate_parasitics -placement
     }
     write_timing_model -library_name meq_tile_$corner -cell_name meq_tile \
-        $level_dir/meq_tile_$corner.lib
+        $view_dir/meq_tile_$corner.lib
+
+    # Insertion delays for the hand-off
+    if {[info exists ::env(VIEW_CLOCK)]} {
+        source [file dirname [info script]]/clock_insertion.tcl
+        write_clock_insertion $view_dir/meq_tile_$corner.lib $corner_tag $::env(VIEW_CLOCK)
+    }
 }

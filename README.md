@@ -93,6 +93,8 @@ The project's own checks, each seen to fail on an injected fault:
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
 | Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 16 misses in func at SS, TT and FF, passes in shift (see below) |
+| Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
+| Top abstract against the layout | `make handoff RUN=18` (fault: `handoff-lef-bad`) | pass on run 18's top |
 
 Open (each stands in `signoff/pending`, from run 16's whole run):
 
@@ -145,4 +147,6 @@ the model's self-checks, runs `signoff` on lock, design, bench, coverage and
 mutants, takes the tile through placement, synthesizes the top with early
 views of the placed tile and runs `signoff --early` on both levels. `.ci/run`
 calls it. `make tile` and `make top` build the levels into `build/`, and
-`signoff run signoff/meq_tile.toml` signs the tile off.
+`signoff run signoff/meq_tile.toml` signs the tile off. `make handoff RUN=N`
+writes the hand-off views of both levels and their manifest into
+`build/handoff/` from the final layouts as they stand.
