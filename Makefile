@@ -332,14 +332,5 @@ bump-sources: $(TOP)/2_2_pdn.odb
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/bump_sources.tcl,bump_sources,BUMPS_OUT=$(TOP)/bumps.toml)
 	diff $(TOP)/bumps.toml signoff/cooper_meq.bumps.toml
 
-# Pictures of the final layouts
-.PHONY: pictures
-pictures: $(TILE)/reports/6_final.png $(TOP)/reports/6_final.png
-$(TILE)/reports/6_final.png: $(TILE)/6_final.gds $(SCRIPTS)/gds_image.py
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< \
-	    -rd png=$@ -rd width=1200 -rd height=1080 -r $(SCRIPTS)/gds_image.py
-$(TOP)/reports/6_final.png: $(TOP)/6_final.gds $(SCRIPTS)/gds_image.py
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< \
-	    -rd png=$@ -rd width=2000 -rd height=800 -r $(SCRIPTS)/gds_image.py
+# Layout pictures
+include flow/pictures.mk

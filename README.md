@@ -146,3 +146,12 @@ mutants, takes the tile through placement, synthesizes the top with early
 views of the placed tile and runs `signoff --early` on both levels. `.ci/run`
 calls it. `make tile` and `make top` build the levels into `build/`, and
 `signoff run signoff/meq_tile.toml` signs the tile off.
+
+`make pictures-top RUN=19` draws the top's databases as they stand, without
+building anything, into `build/cooper_meq/reports/`. The pictures are
+the placement by unit, the signal routing without the supply grid, the clock
+trees after the clock stage, and the ten worst setup paths in func at SS over
+the placement, listed by `make worst-paths` from the final database and its
+SPEF. `PATHS_FILE` names a path list of another origin instead, and
+`PICTURES_DIR` another folder. `make pictures` draws both levels from their
+GDS.
