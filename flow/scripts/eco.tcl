@@ -27,8 +27,10 @@ proc report_state {title} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+    # The fanout count is left out: sta::max_fanout_violation_count stops
+    # this OpenROAD with signal 11 (CheckFanouts::check) on the routed tile.
     puts "slew violations [sta::max_slew_violation_count], capacitance violations\
-          [sta::max_capacitance_violation_count], fanout violations [sta::max_fanout_violation_count]"
+          [sta::max_capacitance_violation_count]"
 }
 report_state "before the ECO"
 foreach corner {slow fast} {
