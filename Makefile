@@ -337,3 +337,9 @@ include flow/views.mk
 
 # Layout pictures
 include flow/pictures.mk
+
+# Global-route and placement estimates against the routed extraction of the
+# top, on the worst 100 setup endpoints at SS
+.PHONY: rc-correlation-top
+rc-correlation-top: $(TOP)/5_1_groute.odb $(TOP)/5_1_route.spef
+	$(call openroad_stage,$(TOP),$(SCRIPTS)/rc_correlation.tcl,rc_correlation)

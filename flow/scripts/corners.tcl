@@ -50,6 +50,7 @@ proc load_stage {odb_file} {
     if {$level eq "cooper_meq"} {
         set_layer_rc -layer M8 -resistance 8.4e-3
         set_layer_rc -layer M9 -resistance 8.9e-3
+        source $project_dir/flow/scripts/rc_estimate.tcl
     }
     foreach port {scan_en scan_mode} {
         if {[$block findBTerm $port] ne "NULL"} {

@@ -688,7 +688,7 @@ report_arrivals
 # ----------------------------------------------------------------------------
 # Hold is repaired at FF with a margin for the routed wires, and the SRAM
 # inputs need about 50 ps of hold at every corner.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 20 -setup_margin 0
 report_arrivals

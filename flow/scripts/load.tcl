@@ -79,6 +79,7 @@ source $platform_dir/setRC.tcl
 if {$level eq "cooper_meq"} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    source $project_dir/flow/scripts/rc_estimate.tcl
 }
 
 # The flow frees the scan controls that the modes hold by case analysis, so

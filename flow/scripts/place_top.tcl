@@ -188,7 +188,10 @@ write_db $level_dir/3_1_global_place.odb
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# Slew is repaired to 80% of the limit, because the routed spine nets came
+# out longer than placement estimates them (run 18: 42 pins over 320 ps at SS).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 
 # ----------------------------------------------------------------------------

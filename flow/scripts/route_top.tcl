@@ -48,7 +48,7 @@ report_tns
 # rerouted. A second round repairs on the rerouted nets.
 foreach round {1 2} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 15 -setup_margin 0
     detailed_placement
