@@ -34,6 +34,8 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 16    cooper_meq  sign-off      +0.4         0.0          +0.7        0         0         6,221       ``top_route.rst``
 17    cooper_meq  global route  -37.0        -1,290       -3.9        0         not run   not run     ``top_route.rst``
 18    cooper_meq  sign-off      -38.0        -135.7       -3.3        0         0         6,398       ``top_route.rst``
+19    cooper_meq  placement     -11.2        -20.7        not run     not run   not run   not run     ``top_route.rst``
+20    cooper_meq  global route  -149.5       -4,695.6     -13.5       0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -60,6 +62,19 @@ signoff/cooper_meq.toml --record`` on their final layouts: setup and hold are th
 shift at SS, TT and FF, DRC counts the judged markers (151,427 more lie in
 rules that stock blocks break too), and the area is that of the top's own
 cells (the tiles and SRAMs add 73,788 um2).
+
+Run 19 is a set of placement trials by hand-run stages on run 18's netlist
+with the flow of 86309d5: the scan order of that commit placed freely
+(-11.2 ps, TNS -20.7 ps, in the table), the adaptation core fenced to a
+220 um region at the spine's middle (-100.7 ps, TNS -5,454 ps) and the tap
+bank alone fenced there (-337.6 ps, TNS -93,799 ps). Both fences lengthened
+the paths from the end tiles' symbol outputs into the per-lane error
+terms, so the core stays unfenced. Run 20 is the first build by make in an
+empty build folder, at commit b0cc1cd with NUM_CORES=8: the tile was
+rebuilt to GDS and views, and the top went through synthesis, placement and
+the designed clock tree (``cts_top.tcl``) to global route, where it stopped
+in the first incremental route of the repair (GRT-0229, an edge usage of
+65,535 against 3,400). Its row gives global-route slack before repair.
 
 2. Pictures
 ===========

@@ -446,3 +446,30 @@ and a 3.3 ps hold miss at FF, and its port skew grew to 92.8 ps, because the
 skew step may not move port registers away from the mean; the next runs
 keep port register groups within the port window, stitch the chains through
 the tiles first, and lower the tree's padding power.
+
+Run 20 is the first top built by make in an empty build folder (commit
+b0cc1cd, NUM_CORES=8). Its clock stage is the designed tree of
+``cts_top.tcl``: a BUFx12 trunk from ``clk_core`` to the spine's centre, an
+H-tree to the twelve tile clock pins, and one register root that drives
+the clock gates, the free flops and both SRAMs, with the port register
+groups pulled into the port window. The stage's own report reads:
+
+.. code-block:: text
+
+   clk_core mean register arrival at slow: 594.0 ps, port registers -24.5 to +122.1 ps
+   clk_core mean register arrival at fast: 374.8 ps, port registers -19.3 to +109.2 ps
+   port window: u_reset/g_column\[5\].u_stage/reset_out_n$_DFF_P_ at 716.1 ps, 122.2 ps after the mean
+   worst slack max -122.37
+   tns max -1003.87
+
+The port groups of samples and symbols came inside 26 ps of the mean, but
+the tile reset registers, which drive reset ports of the tiles, stay 122 ps
+late, so the window is not met yet. The mean arrival (594 ps at SS) is no
+lower than the stock tree's, because the trunk is padded to the tiles'
+insertion delay. Global routing read -149.5 ps (TNS -4,695.6 ps, hold
+-13.5 ps) before repair, and the first incremental route of the repair
+stopped with GRT-0229 (vertical edge usage 65,535 against 3,400 at gcell
+(556, 219)), a counter underflow in the router, so the run ended there.
+Not run yet: detailed route, ECO, extraction, sign-off, the power of the
+new tree, the correlation of the corrected wire estimates, and the
+picture of the tree.

@@ -37,7 +37,13 @@ on it with SIGNOFF PASS): its detailed route converged to no marker, and its
 whole run ends **SIGNOFF FAIL** on slack (setup -38.0 ps at SS on a sample
 input gate's gating check, hold -3.3 ps at FF on one scan input), with
 equiv, rtl, clocks and electrical open. `signoff/pending` and
-`runs/signoff.csv` hold run 18's items and figures. The RTL is frozen at
+`runs/signoff.csv` hold run 18's items and figures. Run 20 is the first build of both levels by `make` in an empty build folder
+(commit b0cc1cd, NUM_CORES=8), with the scan chains through the tiles first,
+a designed top clock tree, wire estimates corrected to extraction and slew
+margin before routing. The tile was rebuilt to GDS and views; the top
+reached global route at -149.5 ps before repair, and the repair's
+incremental route stopped with GRT-0229, so run 20 has no routed top and
+no sign-off yet (`runs/top_route.rst`). The RTL is frozen at
 commit dcd4ea2, the RTL of run 18. The table below gives the targets of the specification against
 what has been measured, with the run that measured each figure
 (`runs/index.rst`).
