@@ -408,50 +408,38 @@ dict for {key insts} [register_groups] {
         set target [expr {max($target, $arrival - 12.0)}]
     }
 }
-# The ungated registers hang on a subtree of their own below
-# clock_registers, whose root gets the delay that they need. It runs in
-# idle, but it is one chain for all of them.
-proc subtree_root {inst} {
-    set iterm [$inst findITerm CLK]
-    set root ""
-    for {set depth 0} {$depth < 40} {incr depth} {
-        set driver [net_driver [$iterm getNet]]
-        if {$driver eq ""} {
-            return ""
-        }
-        set driver_inst [$driver getInst]
-        if {[$driver_inst getName] eq "clock_registers"} {
-            return $root
-        }
-        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-            return ""
-        }
-        set root $driver_inst
-        set iterm [$driver_inst findITerm A]
-    }
-    return ""
-}
-set ungated {}
+# The ungated registers are padded leaf by leaf, each leaf net to the
+# target. One chain ahead of their subtree's root (run 20) moved every leaf
+# alike, and left the tile reset registers, on the subtree's far leaves,
+# 122 ps after the mean.
+set ungated_leaves {}
 dict for {key insts} [register_groups] {
     lassign $key kind name
     if {$kind eq "leaf"} {
         foreach inst $insts {
-            set root [subtree_root $inst]
-            if {$root ne ""} {
-                dict lappend ungated [$root getName] $inst
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$clock_net ne "NULL"} {
+                dict lappend ungated_leaves [$clock_net getName] $inst
             }
         }
     }
 }
-dict for {root insts} $ungated {
+set padded 0
+dict for {leaf insts} $ungated_leaves {
     set arrival [group_arrival $insts slow]
+    if {$arrival eq ""} {
+        continue
+    }
     set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
     if {$count > 0} {
-        delay_loads [get_pins $root/A] $count $delay_master clock_ungated
+        set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+        delay_loads $pins $count $delay_master clock_ungated
+        incr padded $count
     }
-    puts [format "ungated subtree %s: %d registers at %.1f ps against %.1f ps, %d delay buffers ahead of it" \
-        $root [llength $insts] $arrival $target [expr {max($count, 0)}]]
+    puts [format "ungated leaf %s: %d registers at %.1f ps against %.1f ps, %d delay buffers" \
+        $leaf [llength $insts] $arrival $target [expr {max($count, 0)}]]
 }
+puts "ungated leaves: $padded delay buffers"
 
 dict for {name entry} $group_arrivals {
     lassign $entry arrival size
