@@ -16,8 +16,8 @@ from meq_model import (ACC_MAX, ACC_MIN, ADDR_AUTO_SAVE, ADDR_COMMAND, ADDR_CONT
                        ADDR_RADIUS1, ADDR_RADIUS2, ADDR_RADIUS_COUNT, ADDR_SHIFT, ADDR_SNAP_SLOT,
                        ADDR_STATUS, ADDR_STEP, ADDR_TAP_ENABLE, BEAT_SAMPLES, COMMAND_COMMIT,
                        COMMAND_RESTORE, COMMAND_SAVE, LANES, RESET_NOISE_START, RING_FIRST, SAVE,
-                       SLOT_WORDS, MeqModel, acc_address, acc_index, lane_sums, pack_beat, pack_image,
-                       round_tap, window_address)
+                       SLOT_WORDS, MeqModel, acc_address, acc_index, acc_update, lane_sums, pack_beat,
+                       pack_image, round_tap, window_address)
 
 ROOT        = Path(__file__).resolve().parent.parent
 CASES_DIR   = ROOT / "tests" / "cases"
@@ -488,21 +488,11 @@ def rail_pushes(model):
     pushes = set()
     if model.stage4 is None:
         return pushes
-    n = model.ntaps
-    g_values, _, signs = model.stage4
-    for k in range(n):
-        if not (model.tap_enable >> k) & 1:
-            continue
-        for arm in range(4):
-            g_i, g_q = g_values[arm >> 1]
-            s_i, s_q = signs[k][arm & 1]
-            index = acc_index(arm, k, 0, n)
-            for component, delta in enumerate((g_i * s_i + g_q * s_q, g_q * s_i - g_i * s_q)):
-                total = model.acc[index + component] + delta
-                if total > ACC_MAX:
-                    pushes.add((index + component, 1))
-                elif total < ACC_MIN:
-                    pushes.add((index + component, -1))
+    for index, total in acc_update(model.acc, model.stage4, model.tap_enable, model.ntaps).items():
+        if total > ACC_MAX:
+            pushes.add((index, 1))
+        elif total < ACC_MIN:
+            pushes.add((index, -1))
     return pushes
 
 

@@ -126,6 +126,22 @@ def step_shift(estimate, mu):
     return min(15, max(0, estimate.bit_length() - mu))
 
 
+def acc_update(acc, stage4, tap_enable, ntaps):
+    """Accumulators of the enabled indices after one E5 update, unsaturated, as {index: total}."""
+    g_values, _, signs = stage4
+    totals = {}
+    for k in range(ntaps):
+        if not (tap_enable >> k) & 1:
+            continue
+        for arm in range(4):
+            g_i, g_q = g_values[arm >> 1]
+            s_i, s_q = signs[k][arm & 1]
+            index = acc_index(arm, k, 0, ntaps)
+            totals[index] = acc[index] + g_i * s_i + g_q * s_q
+            totals[index + 1] = acc[index + 1] + g_q * s_i - g_i * s_q
+    return totals
+
+
 def nearest_radius(magnitude, radii):
     best = radii[0]
     for radius in radii[1:]:
@@ -511,18 +527,8 @@ class MeqModel:
         acc = list(self.acc)
         update = self.stage4 is not None
         if update:
-            g_values, _, signs = self.stage4
-            for k in range(n):
-                if not (self.tap_enable >> k) & 1:
-                    continue
-                for arm in range(4):
-                    g_i, g_q = g_values[arm >> 1]
-                    s_i, s_q = signs[k][arm & 1]
-                    delta_i = g_i * s_i + g_q * s_q
-                    delta_q = g_q * s_i - g_i * s_q
-                    index = acc_index(arm, k, 0, n)
-                    acc[index] = saturate(acc[index] + delta_i, ACC_MIN, ACC_MAX)
-                    acc[index + 1] = saturate(acc[index + 1] + delta_q, ACC_MIN, ACC_MAX)
+            for index, total in acc_update(self.acc, self.stage4, self.tap_enable, n).items():
+                acc[index] = saturate(total, ACC_MIN, ACC_MAX)
             self.updates.append(edge)
         if acc_write is not None:
             acc[acc_write[0]] = acc_write[1]
