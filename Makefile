@@ -337,3 +337,6 @@ include flow/views.mk
 
 # Layout pictures
 include flow/pictures.mk
+
+# Testbench runs outside sign-off
+include flow/bench.mk

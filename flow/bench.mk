@@ -1,0 +1,59 @@
+# ============================================================================
+# bench.mk  Testbench runs outside sign-off, on any RTL folder
+# ============================================================================
+
+BENCH_THREADS = 4
+BENCH_DIR    ?= $(BUILD_DIR)/bench
+BENCH_RUNS   ?= workload half_load idle update_delay core_reset cfg_reset cold_start auto_save \
+                rails registers rounding noise_start
+BENCH_PERIOD  = 0.888889
+
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(BENCH_THREADS)
+
+# Order of design.json
+BENCH_RTL = $(addprefix $(RTL_DIR)/,meq_pkg.sv meq_clock_gate.sv meq_sync.sv meq_sram.sv) \
+            $(sort $(wildcard $(RTL_DIR)/meq_tile*.sv)) $(sort $(wildcard $(RTL_DIR)/meq_adapt*.sv)) \
+            $(sort $(wildcard $(RTL_DIR)/meq_noise*.sv)) \
+            $(addprefix $(RTL_DIR)/,meq_reset.sv meq_reset_stage.sv meq_cfg_port.sv meq_regfile.sv \
+              meq_snapshot.sv meq_distribute.sv meq_collect.sv cooper_meq.sv)
+GATING_RTL = $(addprefix $(RTL_DIR)/,meq_pkg.sv meq_clock_gate.sv) $(sort $(wildcard $(RTL_DIR)/meq_tile*.sv))
+CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
+
+.PHONY: bench gating-sim
+
+# ----------------------------------------------------------------------------
+# Top-level bench
+# ----------------------------------------------------------------------------
+# A run passes when its last line before Verilator's own report is BENCH
+# PASS. RTL_DIR takes a mutated copy of rtl/ as well.
+bench:
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_DIR)/obj --top-module cooper_meq_tb -o bench \
+	  $(CELL_MODELS) $(BENCH_RTL) tb/models/fakeram_256x64.sv tb/cooper_meq_tb.sv \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run"; grep -m 3 '^ERROR' $(BENCH_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Tile clock gating
+# ----------------------------------------------------------------------------
+# The tile bench watches the gated clocks inside the tile, which sign-off's
+# benches may not reach, so it runs here and not under signoff.
+gating-sim:
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_DIR)/gating_obj --top-module meq_tile_gating_tb -o gating \
+	  $(CELL_MODELS) $(GATING_RTL) tests/meq_tile_gating_tb.sv \
+	  > $(BENCH_DIR)/gating_build.log 2>&1 || { tail -20 $(BENCH_DIR)/gating_build.log; exit 1; }
+	$(BENCH_DIR)/gating_obj/gating > $(BENCH_DIR)/gating.log 2>&1; \
+	status=$$?; cat $(BENCH_DIR)/gating.log; \
+	test $$status -eq 0 && test "$$(grep -v '^- ' $(BENCH_DIR)/gating.log | tail -n 1)" = "GATING PASS"
