@@ -20,7 +20,7 @@ BENCH_RTL = $(addprefix $(RTL_DIR)/,meq_pkg.sv meq_clock_gate.sv meq_sync.sv meq
 GATING_RTL = $(addprefix $(RTL_DIR)/,meq_pkg.sv meq_clock_gate.sv) $(sort $(wildcard $(RTL_DIR)/meq_tile*.sv))
 CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
 
-.PHONY: bench gating-sim
+.PHONY: bench gating-sim gating-sim-bad
 
 # ----------------------------------------------------------------------------
 # Top-level bench
@@ -57,3 +57,18 @@ gating-sim:
 	$(BENCH_DIR)/gating_obj/gating > $(BENCH_DIR)/gating.log 2>&1; \
 	status=$$?; cat $(BENCH_DIR)/gating.log; \
 	test $$status -eq 0 && test "$$(grep -v '^- ' $(BENCH_DIR)/gating.log | tail -n 1)" = "GATING PASS"
+
+# Passes only if the bench fails on a copy of the RTL whose active bank
+# resets index 2 to enabled, which changes no output and only clocks that
+# window group.
+BAD_RTL = $(BENCH_DIR)/bad_rtl
+
+gating-sim-bad:
+	rm -rf $(BAD_RTL)
+	mkdir -p $(BAD_RTL)
+	cp $(RTL_DIR)/*.sv $(BAD_RTL)/
+	sed -i "s/active_enable <= '0;/active_enable <= NTAPS'(4);/" $(BAD_RTL)/meq_tile_bank.sv
+	! cmp -s $(RTL_DIR)/meq_tile_bank.sv $(BAD_RTL)/meq_tile_bank.sv
+	! $(MAKE) -s gating-sim RTL_DIR=$(abspath $(BAD_RTL)) BENCH_DIR=$(BENCH_DIR)/bad > $(BENCH_DIR)/gating_bad.log 2>&1
+	grep -m 1 '^ERROR.*window group 2' $(BENCH_DIR)/gating_bad.log
+	grep -q '^GATING FAIL' $(BENCH_DIR)/gating_bad.log

@@ -91,6 +91,7 @@ The project's own checks, each seen to fail on an injected fault:
 | SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 16) |
 | Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass; top fails (idle 36.5%, half load 71.4%, run 16) |
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
+| Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
 | Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 16 misses in func at SS, TT and FF, passes in shift (see below) |
 | Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
@@ -146,10 +147,14 @@ which regenerates the vectors and compares them with the committed ones, runs
 the model's self-checks, runs `signoff` on lock, design, bench, coverage and
 mutants, takes the tile through placement, synthesizes the top with early
 views of the placed tile and runs `signoff --early` on both levels. `.ci/run`
-calls it. `make tile` and `make top` build the levels into `build/`, and
-`signoff run signoff/meq_tile.toml` signs the tile off. `make handoff RUN=N`
-writes the hand-off views of both levels and their manifest into
-`build/handoff/` from the final layouts as they stand.
+calls it. `make bench` runs the twelve bench runs (or those named in
+`BENCH_RUNS`) on the RTL folder given as `RTL_DIR`, by default `rtl/`, outside
+`signoff`. The tile's clock gate bench (`make gating-sim`) watches gated
+clocks inside the tile, which the sign-off bench may not reach, so the mutants
+check does not count it. `make tile` and `make top` build the levels into
+`build/`, and `signoff run signoff/meq_tile.toml` signs the tile off. `make
+handoff RUN=N` writes the hand-off views of both levels and their manifest
+into `build/handoff/` from the final layouts as they stand.
 
 `make pictures-top RUN=19` draws the top's databases as they stand, without
 building anything, into `build/cooper_meq/reports/`. The pictures are
