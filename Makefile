@@ -343,3 +343,6 @@ include flow/pictures.mk
 .PHONY: rc-correlation-top
 rc-correlation-top: $(TOP)/5_1_groute.odb $(TOP)/5_1_route.spef
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/rc_correlation.tcl,rc_correlation)
+
+# Testbench runs outside sign-off
+include flow/bench.mk
