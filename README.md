@@ -119,7 +119,7 @@ Open (each stands in `signoff/pending`, from run 16's whole run):
 run 16's figures beside them where they differ. Power shares and the scan
 shift simulation were run on run 16's layout only.
 
-The locked cell limits are twice the planned cell counts (`cells_limit`).
+The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
 
 ## Layout of the repository
 
