@@ -46,13 +46,16 @@ report_tns
 # incremental route then lengthens them: runs 14 to 17 ended repair at -16.1,
 # +4.8, +5.1 and -5.5 ps, and read -65.7, -58.1, -39.9 and -37.0 ps once
 # rerouted. A second round repairs on the rerouted nets.
+# The incremental route inside the repair stopped run 20 twice with
+# GRT-0229 (an edge usage of 65,535, a counter underflow in the router), so
+# each round repairs on the global-route parasitics without incremental
+# routing and then routes the whole top again, which takes under a minute.
 foreach round {1 2} {
-    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 15 -setup_margin 0
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
     puts "after repair round $round"
     report_worst_slack -max
