@@ -36,6 +36,7 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 18    cooper_meq  sign-off      -38.0        -135.7       -3.3        0         0         6,398       ``top_route.rst``
 19    cooper_meq  placement     -11.2        -20.7        not run     not run   not run   not run     ``top_route.rst``
 20    cooper_meq  global route  -149.5       -4,695.6     -13.5       0         not run   not run     ``top_route.rst``
+21    cooper_meq  global route  -151.0       -1,910.1     +2.3        0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -75,6 +76,9 @@ rebuilt to GDS and views, and the top went through synthesis, placement and
 the designed clock tree (``cts_top.tcl``) to global route, where it stopped
 in the first incremental route of the repair (GRT-0229, an edge usage of
 65,535 against 3,400). Its row gives global-route slack before repair.
+Run 21 continues run 20's build folder by make: the clock stage of
+e8276d6 and the global route and repair of 336473e, whose row gives slack
+after the two repair rounds.
 
 2. Pictures
 ===========

@@ -473,3 +473,33 @@ stopped with GRT-0229 (vertical edge usage 65,535 against 3,400 at gcell
 Not run yet: detailed route, ECO, extraction, sign-off, the power of the
 new tree, the correlation of the corrected wire estimates, and the
 picture of the tree.
+
+Run 21 reruns the clock stage with the ungated registers padded leaf by
+leaf (commit e8276d6), and global route with a repair that routes the whole
+top again after each round in place of the incremental router (commit
+336473e). The port registers came inside the window at every corner:
+
+.. code-block:: text
+
+   clk_core mean register arrival at slow: 595.4 ps, port registers -25.0 to +25.5 ps
+   clk_core mean register arrival at fast: 375.5 ps, port registers -19.6 to +28.6 ps
+
+Global routing has no overflow, and reads -153.4 ps before repair,
+-162.2 ps after the first round and -151.0 ps (TNS -1,910.1 ps, hold
++2.3 ps) after the second. The worst endpoints are the tiles' scan inputs,
+which the chains now reach from another tile's scan output across the
+spine, and the far-east sample input gate's enable:
+
+.. code-block:: text
+
+   g_lane[11].u_tile/scan_in[1] (meq_tile) 1272.45 1423.44 -150.99 (VIOLATED)
+   g_lane[9].u_tile/scan_in[0] (meq_tile)  1296.85 1401.59 -104.74 (VIOLATED)
+   g_lane[10].u_tile/scan_in[2] (meq_tile) 1273.41 1354.66  -81.25 (VIOLATED)
+   u_distribute/g_input[5].u_input_gate/u_icg/ENA (ICGx2_ASAP7_75t_L) 1200.62 1258.15 -57.52 (VIOLATED)
+
+A tile's timing model keeps the setup arc of its scan inputs in func as
+well, so the links between tiles are timed at the core period. The next
+run should give those links a stitch order by distance within the chain
+order that the RTL fixes, or buffer them, and put the sample input gates'
+balance delay ahead of the gate so that their clock comes later for the
+enable from ``smp_valid``. Run 21 was not routed in detail.

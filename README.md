@@ -43,7 +43,10 @@ a designed top clock tree, wire estimates corrected to extraction and slew
 margin before routing. The tile was rebuilt to GDS and views; the top
 reached global route at -149.5 ps before repair, and the repair's
 incremental route stopped with GRT-0229, so run 20 has no routed top and
-no sign-off yet (`runs/top_route.rst`). The RTL is frozen at
+no sign-off yet. Run 21 (commits e8276d6 and 336473e) kept the port
+registers within -25.0 to +25.5 ps of the mean at SS and routed globally
+without overflow at -151.0 ps (TNS -1,910.1 ps, hold +2.3 ps), led by the
+links between tiles' scan outputs and inputs (`runs/top_route.rst`). The RTL is frozen at
 commit dcd4ea2, the RTL of run 18. The table below gives the targets of the specification against
 what has been measured, with the run that measured each figure
 (`runs/index.rst`).
