@@ -47,7 +47,7 @@ define openroad_stage
 	test $${PIPESTATUS[0]} -eq 0
 endef
 
-COMMON = $(SCRIPTS)/load.tcl
+COMMON = $(SCRIPTS)/load.tcl $(SCRIPTS)/kit.tcl
 
 # ----------------------------------------------------------------------------
 # meq_tile
@@ -104,7 +104,7 @@ $(TILE)/3_place.odb: $(TILE)/3_place.hash
 	$(call openroad_stage,$(TILE),$(SCRIPTS)/place_tile.tcl,3_place)
 
 $(TILE)/4_cts.hash: $(TILE)/3_place.odb FORCE
-	$(call stamp,$@,$(TILE)/3_place.hash $(SCRIPTS)/cts_tile.tcl constraints/meq_tile.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$@,$(TILE)/3_place.hash $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts_tile.tcl constraints/meq_tile.sdc,$(DONT_USE_CELLS))
 $(TILE)/4_cts.odb: $(TILE)/4_cts.hash
 	$(call openroad_stage,$(TILE),$(SCRIPTS)/cts_tile.tcl,4_cts)
 

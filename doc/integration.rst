@@ -45,10 +45,12 @@ from edge 3 after ``rst_core_n`` rises.
 The block has 16 core chains on ``clk_core`` and one chain (16) on
 ``clk_cfg``, shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high. The
 core chains keep the sample and symbol budgets in shift. In func the core
-scan outputs carry no data, and the chains that end in the east tiles reach
-their west-edge pins across the die, so their outputs are given 200 ps
-outside instead of 445 ps. The chip's test logic must register them within
-that budget or ignore them outside test.
+scan ports carry no data, and the chains that begin and end in the east
+tiles reach their west-edge pins across the die, so their outputs are given
+200 ps outside instead of 445 ps and their inputs 100 ps instead of 355 ps.
+The chip's test logic must register the outputs within that budget or
+ignore them outside test, and drive the inputs from a register, or hold
+them, so that they settle within 100 ps of the mean clock arrival in func.
 
 5. Hand-off views
 =================

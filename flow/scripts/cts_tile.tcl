@@ -2,41 +2,14 @@
 # cts_tile.tcl  Tile clock tree and repair at SS and FF
 # ============================================================================
 
-set stage_input $::env(LEVEL_DIR)/3_place.odb
-set project_dir [file normalize [file dirname [info script]]/../..]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set level_dir $::env(LEVEL_DIR)
-set level [file tail $level_dir]
+source [file dirname [info script]]/corners.tcl
 
-set_thread_count $::env(NUM_CORES)
-suppress_message STA 1212
-
-# ----------------------------------------------------------------------------
-# Corners
-# ----------------------------------------------------------------------------
 # Hold is repaired at FF while setup is kept at SS, so both corners share
 # this session. The tile has no generated clocks, whose latencies would mix
 # corners here.
-define_corners slow fast
-foreach {corner corner_tag} {slow SS fast FF} {
-    foreach flavour {LVT RVT SLVT} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner \
-                $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}.lib.gz
-        }
-        read_liberty -corner $corner \
-            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner_tag}_nldm_220123.lib
-    }
-}
-
-read_db $stage_input
-set block [ord::get_db_block]
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
-
+read_corner_views {slow fast}
+load_stage $level_dir/3_place.odb
 set sdc_file $project_dir/constraints/$level.sdc
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
 
 # The platform estimates clock wires at 51 ohm/um, near M3. The tree is
 # routed on M4 to M6, so M5 is the better estimate.

@@ -301,6 +301,7 @@ proc tile_register_arrival {corner tile_delay} {
 # ports. The register port and chain 16 belong to clk_cfg.
 proc port_registers {} {
     global block
+    set ::port_gates {}
     set found {}
     set visited {}
     set forward {}
@@ -333,7 +334,11 @@ proc port_registers {} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} {
                 dict set found [$inst getName] 1
-            } elseif {![$inst isBlock] && ![string match ICG* $master]} {
+            } elseif {[string match ICG* $master]} {
+                if {[[$iterm getMTerm] getName] eq "ENA"} {
+                    dict set ::port_gates [$inst getName] 1
+                }
+            } elseif {![$inst isBlock]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend forward [$output getNet]
@@ -369,12 +374,18 @@ proc port_registers {} {
 }
 set port_registers [port_registers]
 puts "[dict size $port_registers] registers on port paths"
+puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $port_gates]"
 
 # ----------------------------------------------------------------------------
 # Balance of the gated groups
 # ----------------------------------------------------------------------------
 # Each gated group is brought to one target by delay buffers behind its
-# gate, where they stop with the gate. A group that clocks port registers
+# gate, where they stop with the gate. A gate enabled from an input port
+# (the sample input gates, from smp_valid) takes them ahead of it instead,
+# because its enable arrives at the port budget after the mean and its
+# gating check needs the gate's clock near the mean: with the delay behind,
+# run 21 clocked the far-east input gate about 235 ps early and its gating
+# check missed by 57.5 ps at global route. Those few buffers run in idle. A group that clocks port registers
 # is measured by those alone. The target is the mean register arrival, or
 # the latest port group less 12 ps where that is later (run 19's first tree:
 # the 384 symbol output registers 67 ps after the mean), so that the port
@@ -447,10 +458,16 @@ dict for {name entry} $group_arrivals {
     if {$count <= 0} {
         continue
     }
-    set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
-    delay_loads [net_loads $gated_net] $count $delay_master clock_balance
-    puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers behind it" \
-        $name $size $arrival $target $count]
+    if {[dict exists $port_gates $name]} {
+        delay_loads [get_pins "$name/CLK"] $count $delay_master clock_balance
+        set where "ahead of it"
+    } else {
+        set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
+        delay_loads [net_loads $gated_net] $count $delay_master clock_balance
+        set where "behind it"
+    }
+    puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers %s" \
+        $name $size $arrival $target $count $where]
 }
 estimate_parasitics -placement
 puts [format "clk_core mean register arrival after the gated groups: %.1f ps at SS" [mean_clock_arrival clk_core slow]]

@@ -52,7 +52,7 @@ def read_result(tag, code, result, log):
         if not match:
             fail(f"{tag}: unreadable line '{line}' in {result}")
         values[match.group(1)] = match.group(2)
-    for key in KEYS + ["tiles"]:
+    for key in KEYS + ["tiles", "port_reference_mean_ps"]:
         if key not in values:
             fail(f"{tag}: {key} missing from {result}")
     if values["tiles"] != "12":
@@ -67,7 +67,7 @@ def read_result(tag, code, result, log):
     for count, kind in counts:
         if kind == "partially unannotated" and int(count) != 0:
             fail(f"{tag}: {count} {kind} drivers, see {log}")
-    return {key: float(values[key]) for key in KEYS}
+    return {key: float(values[key]) for key in KEYS + ["port_reference_mean_ps"]}
 
 
 def main():
@@ -97,10 +97,10 @@ def main():
                                  sessions))
     table = [(tag, read_result(tag, code, result, log)) for tag, code, result, log in finished]
 
-    lines = ["mode_corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps"]
+    lines = ["mode_corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps port_reference_mean_ps"]
     misses = 0
     for tag, values in table:
-        lines.append(f"{tag} " + " ".join(f"{values[key]:.1f}" for key in KEYS))
+        lines.append(f"{tag} " + " ".join(f"{values[key]:.1f}" for key in KEYS + ["port_reference_mean_ps"]))
         if values["setup_wns_ps"] < 0 or values["hold_wns_ps"] < 0:
             misses += 1
     (out_dir / "summary.txt").write_text("\n".join(lines) + "\n")

@@ -12,9 +12,8 @@ set mode        $::env(FLAT_MODE)
 set corner      $::env(FLAT_CORNER)
 set build_dir   $::env(FLAT_DIR)
 set report_file $::env(FLAT_OUT)
-set project_dir [file normalize [file dirname [info script]]/../..]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set corner_tag  [dict get {slow SS fast FF typical TT} $corner]
+source [file dirname [info script]]/kit.tcl
+set corner_tag  [kit_corner_tag $corner]
 
 set tile_dir $build_dir/meq_tile
 set top_dir  $build_dir/cooper_meq
@@ -22,13 +21,10 @@ set top_dir  $build_dir/cooper_meq
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
-foreach flavour {LVT RVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}.lib.gz
-    }
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner_tag}_nldm_220123.lib
+foreach file [kit_cell_liberty $corner] {
+    read_liberty $file
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+read_liberty [kit_sram_liberty]
 
 read_verilog $tile_dir/6_final.v
 read_verilog $top_dir/6_final.v
@@ -55,10 +51,40 @@ foreach tile [lrange [lsort $tiles] $skip end] {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# Sign-off reads the top with the tiles as macros, so the SDC's port budgets
+# count from the mean clock arrival over the top's own registers. Flat, the
+# tiles' registers would join that mean and move the reference of every
+# port budget (run 18: the check's reference took all registers). While the
+# SDC is read, the register list that the mean is taken over leaves out the
+# registers inside the tiles.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+set tile_prefixes [lmap tile $tiles {string cat $tile /}]
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set kept {}
+    foreach object [::sta::all_registers_flat {*}$args] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach prefix $::tile_prefixes {
+            if {[string first $prefix $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
 read_sdc $project_dir/constraints/cooper_meq.sdc
 set_propagated_clock [all_clocks]
+set top_mean [mean_clock_arrival clk_core]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+puts [format "clk_core mean arrival: %.1f ps over the top's registers (the port reference), %.1f ps over all registers" \
+    $top_mean [mean_clock_arrival clk_core]]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -69,6 +95,7 @@ set out [open $report_file w]
 puts $out "mode $mode"
 puts $out "corner $corner_tag"
 puts $out "tiles [llength $tiles]"
+puts $out "port_reference_mean_ps [format %.1f $top_mean]"
 puts $out "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 2]"
 puts $out "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 2]"
 puts $out "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 2]"
