@@ -393,103 +393,136 @@ puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $
 # since their buffers would run in idle.
 set delay_master BUFx2_ASAP7_75t_L
 set balance_step 22.0
-set group_arrivals {}
-set target [mean_clock_arrival clk_core slow]
-dict for {key insts} [register_groups] {
-    lassign $key kind name
-    if {$kind ne "gate"} {
-        continue
-    }
-    set members {}
-    foreach inst $insts {
-        if {[dict exists $port_registers [$inst getName]]} {
-            lappend members $inst
+
+# The arrival of each gated group, measured by its port registers where it
+# has any, as {name {arrival size port_group}}.
+proc gated_group_arrivals {} {
+    global port_registers
+    set arrivals {}
+    dict for {key insts} [register_groups] {
+        lassign $key kind name
+        if {$kind ne "gate"} {
+            continue
+        }
+        set members {}
+        foreach inst $insts {
+            if {[dict exists $port_registers [$inst getName]]} {
+                lappend members $inst
+            }
+        }
+        set port_group [expr {[llength $members] > 0}]
+        if {!$port_group} {
+            set members $insts
+        }
+        set arrival [group_arrival $members slow]
+        if {$arrival ne ""} {
+            dict set arrivals $name [list $arrival [llength $insts] $port_group]
         }
     }
-    set port_group [expr {[llength $members] > 0}]
-    if {!$port_group} {
-        set members $insts
-    }
-    set arrival [group_arrival $members slow]
-    if {$arrival eq ""} {
-        continue
-    }
-    dict set group_arrivals $name [list $arrival [llength $insts]]
-    if {$port_group} {
-        set target [expr {max($target, $arrival - 12.0)}]
-    }
+    return $arrivals
 }
-# The ungated registers are padded leaf by leaf, each leaf net to the
-# target. One chain ahead of their subtree's root (run 20) moved every leaf
-# alike, and left the tile reset registers, on the subtree's far leaves,
-# 122 ps after the mean.
-set ungated_leaves {}
-dict for {key insts} [register_groups] {
-    lassign $key kind name
-    if {$kind eq "leaf"} {
-        foreach inst $insts {
-            set clock_net [[$inst findITerm CLK] getNet]
-            if {$clock_net ne "NULL"} {
-                dict lappend ungated_leaves [$clock_net getName] $inst
+
+# Pads every gated group and every ungated leaf that arrives more than half
+# a step before the target. The ungated registers are padded leaf by leaf:
+# one chain ahead of their subtree's root (run 20) moved every leaf alike,
+# and left the tile reset registers, on the subtree's far leaves, 122 ps
+# after the mean.
+proc pad_groups {target} {
+    global block balance_step delay_master port_gates
+    set added 0
+    set ungated_leaves {}
+    dict for {key insts} [register_groups] {
+        lassign $key kind name
+        if {$kind eq "leaf"} {
+            foreach inst $insts {
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$clock_net ne "NULL"} {
+                    dict lappend ungated_leaves [$clock_net getName] $inst
+                }
             }
         }
     }
-}
-set padded 0
-dict for {leaf insts} $ungated_leaves {
-    set arrival [group_arrival $insts slow]
-    if {$arrival eq ""} {
-        continue
+    dict for {leaf insts} $ungated_leaves {
+        set arrival [group_arrival $insts slow]
+        if {$arrival eq ""} {
+            continue
+        }
+        set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
+        if {$count > 0} {
+            set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
+            delay_loads $pins $count $delay_master clock_ungated
+            incr added $count
+            puts [format "ungated leaf %s: %d registers at %.1f ps against %.1f ps, %d delay buffers" \
+                $leaf [llength $insts] $arrival $target $count]
+        }
     }
-    set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
-    if {$count > 0} {
-        set pins [lmap inst $insts {get_pins "[$inst getName]/CLK"}]
-        delay_loads $pins $count $delay_master clock_ungated
-        incr padded $count
-    }
-    puts [format "ungated leaf %s: %d registers at %.1f ps against %.1f ps, %d delay buffers" \
-        $leaf [llength $insts] $arrival $target [expr {max($count, 0)}]]
-}
-puts "ungated leaves: $padded delay buffers"
-
-dict for {name entry} $group_arrivals {
-    lassign $entry arrival size
-    set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
-    if {$count <= 0} {
-        continue
-    }
-    if {[dict exists $port_gates $name]} {
-        delay_loads [get_pins "$name/CLK"] $count $delay_master clock_balance
-        set where "ahead of it"
-    } else {
-        set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
-        delay_loads [net_loads $gated_net] $count $delay_master clock_balance
-        set where "behind it"
-    }
-    puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers %s" \
-        $name $size $arrival $target $count $where]
-}
-estimate_parasitics -placement
-puts [format "clk_core mean register arrival after the gated groups: %.1f ps at SS" [mean_clock_arrival clk_core slow]]
-
-# The tiles and the registers are then balanced at their roots.
-for {set round 0} {$round < 12} {incr round} {
-    set register_arrival [mean_clock_arrival clk_core slow]
-    set tile_arrival     [tile_register_arrival slow $tile_delay]
-    set gap [expr {$tile_arrival - $register_arrival}]
-    puts [format "balance %d: registers %.1f ps, tile registers %.1f ps at SS (tile tree %.1f ps)" \
-        $round $register_arrival $tile_arrival $tile_delay]
-    if {abs($gap) < 12.0} {
-        break
-    }
-    if {$gap > 0} {
-        delay_loads [get_pins clock_registers/A] 1 $delay_master clock_register_delay
-    } else {
-        delay_loads [get_pins clock_tiles/A] 1 $delay_master clock_tile_delay
+    dict for {name entry} [gated_group_arrivals] {
+        lassign $entry arrival size
+        set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
+        if {$count <= 0} {
+            continue
+        }
+        if {[dict exists $port_gates $name]} {
+            delay_loads [get_pins "$name/CLK"] $count $delay_master clock_balance
+            set where "ahead of it"
+        } else {
+            set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
+            delay_loads [net_loads $gated_net] $count $delay_master clock_balance
+            set where "behind it"
+        }
+        incr added $count
+        puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers %s" \
+            $name $size $arrival $target $count $where]
     }
     estimate_parasitics -placement
+    return $added
 }
 
+# The tiles and the registers are balanced at their roots.
+proc balance_roots {} {
+    global delay_master tile_delay
+    for {set round 0} {$round < 12} {incr round} {
+        set register_arrival [mean_clock_arrival clk_core slow]
+        set tile_arrival     [tile_register_arrival slow $tile_delay]
+        set gap [expr {$tile_arrival - $register_arrival}]
+        puts [format "balance %d: registers %.1f ps, tile registers %.1f ps at SS (tile tree %.1f ps)" \
+            $round $register_arrival $tile_arrival $tile_delay]
+        if {abs($gap) < 12.0} {
+            break
+        }
+        if {$gap > 0} {
+            delay_loads [get_pins clock_registers/A] 1 $delay_master clock_register_delay
+        } else {
+            delay_loads [get_pins clock_tiles/A] 1 $delay_master clock_tile_delay
+        }
+        estimate_parasitics -placement
+    }
+}
+
+# The target is the mean register arrival, or the latest port group where
+# that is later, so that the port groups that need no delay end near the
+# mean. Run 22's first tree took the latest port group less 12 ps, and left
+# the symbol output registers, whose group spreads over 46 ps, at +25 to
+# +42 ps after the mean. The other groups' delay buffers then load the
+# register tree and move the unpadded groups, so the groups are measured
+# and padded a second time.
+proc balance_target {} {
+    set target [mean_clock_arrival clk_core slow]
+    dict for {name entry} [gated_group_arrivals] {
+        lassign $entry arrival size port_group
+        if {$port_group} {
+            set target [expr {max($target, $arrival)}]
+        }
+    }
+    return $target
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    set target [balance_target]
+    puts [format "balance pass %d: target %.1f ps at SS" $pass $target]
+    pad_groups $target
+    puts [format "clk_core mean register arrival after the gated groups: %.1f ps at SS" [mean_clock_arrival clk_core slow]]
+    balance_roots
+}
 
 detailed_placement
 
@@ -610,12 +643,72 @@ read_constraints
 # Port budgets count from the mean arrival, and sign-off holds the port
 # registers within 44 ps of it at every corner. A port register more than
 # 25 ps early at SS gets delay buffers on its own clock pin. Late ones are
-# reported.
+# few registers at the far end of a long leaf wire (run 22's first tree:
+# two symbol output registers 150 um from the rest of their leaf, at
+# +72 ps), so the late registers of a leaf in each 20 um square get a
+# clock buffer of their own beside them, fed from the input net of their
+# leaf buffer, and are padded in the next round if that makes them early.
+# Late registers behind one of this script's delay buffers skip it instead:
+# a buffer of their own made a tile reset register later (run 22's third
+# tree, +30 to +49 ps). A leaf driven by a clock
+# gate has no earlier net inside the gate's group and is reported. Raising
+# every other group to the late ones instead (run 22's second tree) moved
+# those registers along with the mean, and took the mean from 584 to 680 ps.
+set split_count 0
+proc split_late {names} {
+    global block split_count
+    set by_leaf {}
+    foreach name $names {
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        lassign [pin_location $clock_pin] px py
+        dict lappend by_leaf [list [[$clock_pin getNet] getName] [expr {$px / 20000}] [expr {$py / 20000}]] $clock_pin
+    }
+    set split 0
+    dict for {key clock_pins} $by_leaf {
+        set leaf_name [lindex $key 0]
+        set driver [net_driver [$block findNet $leaf_name]]
+        if {$driver eq ""} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set input [$driver_inst findITerm A]
+        if {[string match ICG* [[$driver_inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            puts "port window: leaf $leaf_name is driven by [$driver_inst getName] and keeps its late registers"
+            continue
+        }
+        # Behind a delay buffer of this script, the registers skip it.
+        if {[regexp {clock_(ungated|port|balance|skew)[0-9]*$} [$driver_inst getName]]} {
+            foreach clock_pin $clock_pins {
+                $clock_pin disconnect
+                $clock_pin connect [$input getNet]
+            }
+            incr split [llength $clock_pins]
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach clock_pin $clock_pins {
+            lassign [pin_location $clock_pin] px py
+            set x [expr {$x + $px / 1000.0}]
+            set y [expr {$y + $py / 1000.0}]
+        }
+        set count [llength $clock_pins]
+        set net [clock_buffer clock_port_split_[incr split_count] BUFx4_ASAP7_75t_L \
+            [expr {$x / $count}] [expr {$y / $count}] [$input getNet]]
+        foreach clock_pin $clock_pins {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        incr split $count
+    }
+    return $split
+}
+
 proc port_window {registers margin} {
     global delay_master
     set mean [mean_clock_arrival clk_core slow]
     set early 0
-    set late 0
+    set late {}
     foreach name $registers {
         set arrival [pin_arrival "$name/CLK" slow]
         if {$arrival eq ""} {
@@ -627,13 +720,15 @@ proc port_window {registers margin} {
             incr early
         } elseif {$arrival > $mean + $margin} {
             puts [format "port window: %s at %.1f ps, %.1f ps after the mean" $name $arrival [expr {$arrival - $mean}]]
-            incr late
+            lappend late $name
         }
     }
-    puts [format "port window: mean %.1f ps at SS, %d early registers delayed, %d late" $mean $early $late]
-    return $early
+    set split [expr {[llength $late] ? [split_late $late] : 0}]
+    puts [format "port window: mean %.1f ps at SS, %d early registers delayed, %d late, %d of them on a buffer of their own" \
+        $mean $early [llength $late] $split]
+    return [expr {$early + $split}]
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     if {[port_window [dict keys $port_registers] 25.0] == 0} {
         break
     }
