@@ -48,6 +48,58 @@ uncertainty is 8 ps on both. Timing is signed off at SS (0.63 V, 100 C) with
 5% on-chip variation on cells and nets, and hold also at FF. Power is measured
 at TT.
 
+2.1 Clock distribution
+----------------------
+
+``clk_core`` enters on the west edge. A trunk of three BUFx12 stages (at
+the pin, halfway and at the spine's centre) runs along the spine's middle
+line to its centre, where it splits in two:
+
+- The tile tree, an H-tree on the spine's middle line: the centre drives
+  the middle column buffer of each half, which drives the three column
+  buffers of its half (BUFx8), each of which drives the clock pins of the
+  two tiles of its column. Every tile pin is at the same depth, and each
+  tile continues with its own tree (about 200 ps at SS).
+- The register root, from which the tree builder makes one tree to the
+  top's clock gates, the free flops and both SRAMs, and a tree behind each
+  clock gate.
+
+The two halves are balanced at their roots, so that the tiles' registers
+and the top's registers have one mean arrival. Each gated group is brought
+to that mean by BUFx2 delay cells behind its gate, where they stop in idle.
+The sample input gates, whose enable comes from ``smp_valid`` at the port
+budget, take their delay ahead of the gate instead, so that their clock
+comes late enough for the gating check. Ungated registers are padded leaf by
+leaf. The port register groups (samples, symbols, core scan ports) are kept
+within 25 ps of the mean at SS: early registers take delay cells on their
+own clock pin, and late ones skip a delay cell or take a clock buffer of
+their own from the level above. Clock wires are estimated on M5 and routed
+on M4 to M7. The script is ``flow/scripts/cts_top.tcl``.
+
+The clock budget and the figures of the final layout are given in the
+following table.
+
+==========================================  ===================  ==========================================
+Item                                        Budget               Run 22, clock stage (SS / FF)
+==========================================  ===================  ==========================================
+``clk_core`` pin to the spine's centre      200 ps at SS         195.6 / 125.2 ps (three BUFx12 stages)
+Tile clock pins                             mean less the tile   370 to 406 / 248 to 277 ps
+                                            tree, within 12 ps
+Inside a tile (tile model, least to most)   at most 225 ps SS    182.7 to 221.8 / 109.4 to 134.1 ps;
+                                                                 136.0 to 165.7 ps at TT
+Mean arrival at the top's registers         at most 650 ps SS    599.0 / 386.5 ps
+Port registers about the mean               25 ps SS, 44.4 ps    -25.3 to +24.1 / -15.6 to +31.3 ps
+                                            limit
+Clock slew at the leaves                    60 ps at TT          not measured on a routed top yet
+Tree power, idle                            15% of full load     not measured on a routed top yet
+                                            with the rest
+==========================================  ===================  ==========================================
+
+The figures are those of the clock stage of run 22 on placement wire
+estimates (Runs, run 22). A repair after the tree swapped the trunk and
+tile tree buffers to SLVT there and moved the mean from 640 to 599 ps;
+the tree's buffers are now kept as built through every repair.
+
 3. Tile
 =======
 

@@ -37,6 +37,8 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 19    cooper_meq  placement     -11.2        -20.7        not run     not run   not run   not run     ``top_route.rst``
 20    cooper_meq  global route  -149.5       -4,695.6     -13.5       0         not run   not run     ``top_route.rst``
 21    cooper_meq  global route  -151.0       -1,910.1     +2.3        0         not run   not run     ``top_route.rst``
+22    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+22    cooper_meq  global route  -76.5        -1,701.7     -0.2        0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -78,6 +80,10 @@ in the first incremental route of the repair (GRT-0229, an edge usage of
 65,535 against 3,400). Its row gives global-route slack before repair.
 Run 21 continues run 20's build folder by make: the clock stage of
 e8276d6 and the global route and repair of 336473e, whose row gives slack
+after the two repair rounds.
+Run 22 is a new build by make in an empty build folder with NUM_CORES=8:
+the tile at commit d6c9b3f, whose row is its whole sign-off run (SIGNOFF
+PASS), and the top at commit 0269caf, whose row gives global-route slack
 after the two repair rounds.
 
 2. Pictures

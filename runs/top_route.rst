@@ -503,3 +503,86 @@ run should give those links a stitch order by distance within the chain
 order that the RTL fixes, or buffer them, and put the sample input gates'
 balance delay ahead of the gate so that their clock comes later for the
 enable from ``smp_valid``. Run 21 was not routed in detail.
+
+Run 22 is the next build of both levels by ``make`` in an empty build
+folder (NUM_CORES=8). The tile was rebuilt through the shared ``kit.tcl``
+at commit d6c9b3f and repeats run 20's figures (ECO before repair: setup
++3.80 ps, hold -0.67 ps); its whole run on that layout ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +7.5 ps at SS and hold +11.5 ps at FF. Its own checks pass on
+the same layout: idle 14.4% and half load 47.4% of 1.706 mW
+(``make power-share-tile``), SLVT 0.6% and 99.8% of flops behind clock
+gates, scan shift through its four chains, and the four-state simulation.
+
+At the top, the core scan inputs take 100 ps outside in func in place of
+355 ps (they carry no data with ``scan_en`` low), and the sample input
+gates take their balance delay ahead of the gate. The placement then
+reads -10.7 ps (TNS -148.0 ps), and the first tree's setup after repair
+-23.1 ps in place of run 21's -123.9 ps. That tree left the symbol output
+registers at up to +72.4 ps after the mean at SS (window 44.4 ps): the
+target was the latest port group less 12 ps, the output group spreads over
+590 to 636 ps on its own, and two of its registers hang 150 um from the
+rest of their leaf at 667 ps. Three attempts followed, each from the same
+placement:
+
+============================================  =============================  ===============
+Attempt                                       Port registers at SS           Mean at SS
+============================================  =============================  ===============
+late registers moved up their branch          -25.1 to +234.7 ps             599.0 ps
+other groups padded by the lateness (3 x)     still +55.6 ps after 2 passes  584 to 680 ps
+target = latest port group, two passes,       -23.7 to +11.7 ps              640.2 ps
+late registers split off by location or
+past one delay cell (commit 0269caf)
+============================================  =============================  ===============
+
+The last is run 22's tree. Its repair swapped the trunk and tile tree
+buffers to SLVT, which moved the mean to 599.0 ps at SS (386.5 ps at FF)
+and the tile clock pins 23 ps earlier; the port registers stayed inside
+the window (-25.3 to +24.1 ps at SS, -15.6 to +31.3 ps at FF). Setup after
+the tree's repair is -54.4 ps (TNS -1,501 ps), hold +8.7 ps, with 5,906
+hold buffers. The far-east sample input gate still misses its gating
+check, by 53.8 ps at the tree: the gate's clock is now 66 ps later, but
+the last delay cell ahead of it, placed at the leaf buffer, drives 19 fF of
+wire, and the gate's setup time reads 78.5 ps.
+
+Global routing has no overflow. Slack reads -72.6 ps before repair (TNS
+-8,634 ps, hold -32.9 ps), -63.3 ps after the first round and -76.5 ps
+(TNS -1,701.7 ps, hold -0.2 ps) after the second, led by the adaptation
+core's error magnitude registers:
+
+.. code-block:: text
+
+   u_adapt/e1_magnitude[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1455.63 1532.16  -76.53 (VIOLATED)
+   u_adapt/e1_magnitude[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1458.71 1531.68  -72.97 (VIOLATED)
+
+The scan input links and the sample gate no longer lead. Slew still
+misses on the adaptation core's Booth multipliers (limit 320 ps, worst
+484 ps at a ``u_booth`` input).
+
+A hand-run trial from run 22's placement (6 threads, not a make record)
+kept the tree's buffers as built through every repair (``set_dont_touch``
+on every clock net driver but the gates) and placed the delay cells ahead
+of a gate or SRAM beside it. The mean then stays where the tree left it
+(618.7 ps at SS, 389.7 ps at FF; port registers -24.3 to +32.8 ps and
+-24.7 to +38.1 ps), the tree's repair ends at -50.0 ps (TNS -333.0 ps,
+hold +15.2 ps, 5,945 hold buffers), and global route reads -69.2 ps before
+repair (TNS -4,906.8 ps), -61.5 ps after the first round and -52.5 ps
+(TNS -371.2 ps, hold -6.1 ps) after the second:
+
+.. code-block:: text
+
+   scan_out[15] (output)                                    1340.72 1393.20  -52.48 (VIOLATED)
+   u_adapt/e1_magnitude[29]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  1472.38 1488.66  -16.27 (VIOLATED)
+   u_adapt/e1_magnitude[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)   1470.31 1485.89  -15.58 (VIOLATED)
+
+The sample input gate meets its gating check there. Chain 15's end in
+the top's share lies far from its west-edge pin, against the 200 ps that
+func gives the scan outputs, and one tile reset register's clock pin reads
+336 ps of slew against 320 ps, behind a delay cell of the port window that
+stands at the leaf buffer and drives the wire to the register. The next
+run should end each chain's top share at the flop nearest its scan-out
+pin and put single-register delay cells beside the register.

@@ -62,10 +62,17 @@ proc clock_buffer {name master_name x y input_net} {
 }
 
 # Puts count buffers of master_name in front of the given load pins, beside
-# the pins' present driver, and returns the new buffers.
-proc delay_loads {load_pins count master_name name} {
+# the pins' present driver, and returns the new buffers. In front of one
+# clock gate or SRAM they go beside the load instead, so that the last
+# delay cell drives a short wire and the gate's clock has a sharp edge: a
+# BUFx2 at the leaf buffer drove 19 fF of wire to the far-east sample
+# input gate, whose setup time then read 78.5 ps (run 22).
+proc delay_loads {load_pins count master_name name {at_load 0}} {
     set driver [net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]]
     lassign [[$driver getInst] getLocation] x y
+    if {$at_load} {
+        lassign [[[sta::sta_to_db_pin [lindex $load_pins 0]] getInst] getLocation] x y
+    }
     set added {}
     for {set i 0} {$i < $count} {incr i} {
         set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master_name -load_pins $load_pins \
@@ -463,7 +470,7 @@ proc pad_groups {target} {
             continue
         }
         if {[dict exists $port_gates $name]} {
-            delay_loads [get_pins "$name/CLK"] $count $delay_master clock_balance
+            delay_loads [get_pins "$name/CLK"] $count $delay_master clock_balance 1
             set where "ahead of it"
         } else {
             set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
@@ -612,6 +619,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {$count <= 0} {
             continue
         }
+        set at_load 1
         if {$kind eq "sram"} {
             set loads [get_pins "$name/clk"]
             set where "ahead of the SRAM"
@@ -621,8 +629,9 @@ for {set round 0} {$round < 4} {incr round} {
         } else {
             set loads [net_loads [[[$block findInst $name] findITerm GCLK] getNet]]
             set where "behind the gate"
+            set at_load 0
         }
-        delay_loads $loads $count $delay_master clock_skew
+        delay_loads $loads $count $delay_master clock_skew $at_load
         dict set skew_done $name [expr {$done + $count}]
         puts [format "skew: %s, input slack %.1f ps at %s, output slack %.1f ps, %d delay buffers %s" \
             $name $slack_in $pin_in $slack_out $count $where]
@@ -788,6 +797,24 @@ report_arrivals
 # ----------------------------------------------------------------------------
 # Hold is repaired at FF with a margin for the routed wires, and the SRAM
 # inputs need about 50 ps of hold at every corner.
+# The tree's buffers keep their size and threshold voltage through the
+# repairs of this and later stages: run 22's setup repair swapped the trunk
+# and the tile tree to SLVT, which took the tile clock pins 23 ps earlier
+# than the balance had left them. The clock gates stay free for their
+# enables' gating checks.
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend tree_cells [get_cells [[$driver getInst] getName]]
+    }
+}
+set_dont_touch $tree_cells
+puts "[llength $tree_cells] clock tree cells kept as built"
+
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 20 -setup_margin 0

@@ -25,31 +25,24 @@ the rows and the snapshot SRAMs at its ends.
 ## Status
 
 The design is **not signed off**. The lane tile is signed off: its whole
-`signoff` run ends **SIGNOFF PASS** (run 8, commit 3b6b147). The top level
-has been taken to GDS and through its first whole `signoff` run (run 16,
-RTL of commit bb4aa4f, ECO and sign-off configuration of commit 1c66f51). It
-meets setup and hold in both modes at SS, TT and FF, with DRC, LVS, drop and
-power passing, and the run ends **SIGNOFF OPEN** (24 checks pass, 5 are open
-and listed below). For its levels check the tile's whole run was repeated on
-the same GDS with the top's RTL of bb4aa4f (SIGNOFF PASS, 27 checks).
-The frozen RTL went the same way in run 18 (commit 55e6753, tile repeated
-on it with SIGNOFF PASS): its detailed route converged to no marker, and its
-whole run ends **SIGNOFF FAIL** on slack (setup -38.0 ps at SS on a sample
-input gate's gating check, hold -3.3 ps at FF on one scan input), with
-equiv, rtl, clocks and electrical open. `signoff/pending` and
-`runs/signoff.csv` hold run 18's items and figures. Run 20 is the first build of both levels by `make` in an empty build folder
-(commit b0cc1cd, NUM_CORES=8), with the scan chains through the tiles first,
-a designed top clock tree, wire estimates corrected to extraction and slew
-margin before routing. The tile was rebuilt to GDS and views; the top
-reached global route at -149.5 ps before repair, and the repair's
-incremental route stopped with GRT-0229, so run 20 has no routed top and
-no sign-off yet. Run 21 (commits e8276d6 and 336473e) kept the port
-registers within -25.0 to +25.5 ps of the mean at SS and routed globally
-without overflow at -151.0 ps (TNS -1,910.1 ps, hold +2.3 ps), led by the
-links between tiles' scan outputs and inputs (`runs/top_route.rst`). The RTL is frozen at
-commit dcd4ea2, the RTL of run 18. The table below gives the targets of the specification against
-what has been measured, with the run that measured each figure
-(`runs/index.rst`).
+`signoff` run ends **SIGNOFF PASS** on the layout of run 22, built by `make`
+in an empty build folder at commit d6c9b3f with NUM_CORES=8 (27 checks,
+setup +7.5 ps at SS, hold +11.5 ps at FF), and its own checks pass on it
+(power shares, SLVT share, gated flops, scan shift, four-state simulation).
+The top's last whole `signoff` run is run 18 (commit 55e6753), which ends
+**SIGNOFF FAIL** on slack with equiv, rtl, clocks and electrical open.
+
+Run 22 rebuilds the top by `make` from the same empty folder (commits
+d6c9b3f and 0269caf): scan chains through the tiles first, the designed
+clock tree with the port registers inside the window (-25.3 to +24.1 ps
+at SS, -15.6 to +31.3 ps at FF of a mean of 599.0 ps), and global route
+without overflow at -76.5 ps (TNS -1,701.7 ps, hold -0.2 ps), led by the
+adaptation core's error magnitude registers and the far-east sample input
+gate. Its detailed route, ECO and sign-off had not finished when this
+README was written; `runs/top_route.rst` gives the stages that did. The
+RTL is frozen at commit dcd4ea2. The table below gives the targets of the
+specification against what has been measured, with the run that measured
+each figure (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
