@@ -46,7 +46,7 @@ each figure (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, functional | 1.125 GHz | tile: setup +7.5 ps at SS, hold +11.5 ps at FF (sign-off); top, run 16: setup +0.4 ps at SS (+113.4 TT, +161.8 FF), hold +0.7 ps at FF (+12.0 SS, +9.4 TT), TNS 0; top, frozen RTL (run 18): **setup -38.0 ps at SS** (TNS -135.7 ps, +66.2 TT, +123.1 FF), **hold -3.3 ps at FF** (sign-off) | runs 8, 16 and 18 |
+| Core clock, functional | 1.125 GHz | tile: setup +7.5 ps at SS, hold +11.5 ps at FF (sign-off, runs 8 and 22); top, run 16: setup +0.4 ps at SS (+113.4 TT, +161.8 FF), hold +0.7 ps at FF (+12.0 SS, +9.4 TT), TNS 0; top, frozen RTL (run 18): **setup -38.0 ps at SS** (TNS -135.7 ps, +66.2 TT, +123.1 FF), **hold -3.3 ps at FF** (sign-off) | runs 8, 16, 18 and 22 |
 | Core clock, scan shift | 100 MHz | tile setup +9.12 ns at SS; top setup +581 ps at SS, hold as func (sign-off) | runs 8 and 16 |
 | Sample input delay | 355 ps | constrained from the mean clock arrival, met at sign-off | run 16 |
 | Symbol output delay | 445 ps | constrained from the mean clock arrival, met at sign-off (output setup +142.6 ps at SS) | run 16 |
@@ -57,8 +57,8 @@ each figure (`runs/index.rst`).
 | SLVT share | at most 32% of cells | tile 0.6%; top 10.2% (run 16) and 4.2% (run 18, 2,269 of 54,124 cells), after their threshold-voltage ECOs, `make check-cells-tile check-cells-top` | runs 8, 16 and 18 |
 | Flops behind clock gates | at least 92% | tile 99.8%; top 96.1% (run 16) and 96.3% (run 18, 3,305 of 3,432) | runs 8, 16 and 18 |
 | Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.22% (1.55 mV); top 1.46% VDD (10.2 mV), 1.06% VSS (run 16), 1.46% and 1.11% (run 18) | runs 8, 16 and 18 |
-| Idle power | at most 15% of full load | tile 14.4% (0.245 of 1.706 mW at TT, `make power-share-tile`); **top 36.5%** (2.284 of 6.262 mW, `make power-share-top`) | runs 8 and 16 |
-| Half-load power | at most 55% of full load | tile 47.4% (0.808 mW); **top 71.4%** (4.468 mW) | runs 8 and 16 |
+| Idle power | at most 15% of full load | tile 14.4% (0.245 of 1.706 mW at TT, `make power-share-tile`, runs 8 and 22); **top 36.5%** (2.284 of 6.262 mW, `make power-share-top`, run 16) | runs 8, 16 and 22 |
+| Half-load power | at most 55% of full load | tile 47.4% (0.808 mW, runs 8 and 22); **top 71.4%** (4.468 mW, run 16) | runs 8, 16 and 22 |
 | Samples in to symbols out | at most 10 cycles | 6 cycles | bench, run workload |
 | Error to changed tap | at most 8 cycles | 7 cycles | bench, run update_delay |
 | Throughput | 12 symbols per cycle | 12 | bench, run workload |
@@ -81,9 +81,11 @@ Closed: specification and interface, reference model and vectors, RTL of both
 levels (frozen), testbench (twelve runs), constraints of both levels, the
 tile from synthesis to GDS with its hand-off views and its whole sign-off run
 (PASS), and the top from synthesis to GDS: floorplan, pins, power grid with
-the bump feed points of the drop analysis, scan stitching, placement, clock
-trees with a skew step at the clock gates and SRAMs, global and detailed
-routing, a threshold-voltage ECO on the routed database, fill and GDS.
+the bump feed points of the drop analysis, scan stitching, placement, the
+designed top clock tree (`flow/scripts/cts_top.tcl`, specification section
+2.1), global and detailed routing, one ECO script for both levels on the
+routed database, fill and GDS. The stage scripts share one file of kit
+paths, Liberty lists and stage settings (`flow/scripts/kit.tcl`).
 
 The project's own checks, each seen to fail on an injected fault:
 
@@ -95,25 +97,20 @@ The project's own checks, each seen to fail on an injected fault:
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
-| Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 16 misses in func at SS, TT and FF, passes in shift (see below) |
+| Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 18 misses in func at SS and FF, passes in shift; port budgets now from the top's registers alone, as sign-off takes them (not yet run on a layout) |
 | Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
 | Top abstract against the layout | `make handoff RUN=18` (fault: `handoff-lef-bad`) | pass on run 18's top |
 
-Open (each stands in `signoff/pending`, from run 16's whole run):
+Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack (run 18) | setup -38.0 ps at SS, hold -3.3 ps at FF | The skew step delays a sample input gate for its enable's gating check, but that check counts from the mean arrival through the port budget; one scan input into a tile reset register lacks hold at FF. |
-| equiv, rtl | 16 of 4,566 tile inputs differ from the netlist and the RTL | The scan stitcher drives each core chain's first tile input from the top's share of flops. Chains will run through the tiles first, as the RTL links them, and through the top's share last. |
-| clocks | run 16: port skew 52.4 ps; run 18: 92.8 ps (limit 44.4 ps at SS); clock slew 136 and 167 ps against 60 ps at TT | The skew step moves port register groups away from the mean (run 16 left the symbol output registers 52 ps early, run 18 delayed the sample input registers 93 ps); the tile reset registers hang on long leaves of the ungated tree. |
-| electrical | slew over 0.32 ns on 41 pins at SS | Long spine nets; the routed ECO swaps threshold voltages only and adds no buffer. |
-| routing | run 16: 1 marker; run 18: none | Run 16 left an M6 spacing between `smp_data[150]` and the north-west tile after a route bounded at twelve passes. |
-| flat timing | func setup -57.2 ps at SS; hold -35.0 ps at SS, -22.9 ps at TT, -25.8 ps at FF | Sample windows into the far tiles, whose registers the flat clock reaches 147 ps before the launch. The hold misses are on input and scan-input paths, whose port budgets the flat session takes from a mean arrival that counts the tiles' registers too, unlike sign-off; the check is to take the top's registers alone. |
-| power shares | top idle 36.5%, half load 71.4% | 1.80 mW of the 2.28 mW idle power is the clock tree ahead of the gates, padded with BUFx12 delay chains to the tiles' insertion delay (mean arrival 623 ps at SS). |
-
-`signoff/pending` holds these items as run 18's whole run found them, with
-run 16's figures beside them where they differ. Power shares and the scan
-shift simulation were run on run 16's layout only.
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT; with the tree kept as built, a trial from the same placement read -52.5 ps (TNS -371.2 ps), led by `scan_out[15]` in func and the error magnitude registers (-16 ps). |
+| equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
+| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage; slew and skew of a routed top not yet measured; one port delay cell at the leaf buffer gave 336 ps of clock slew in the trial. |
+| electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 22 still has slew misses at global route on the Booth multiplier inputs; the routed ECO sizes and buffers, not yet run on run 22. |
+| flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check now takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
+| power shares | top run 16: idle 36.5%, half load 71.4% | Run 22's designed tree not yet measured at TT. |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
 
