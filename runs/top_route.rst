@@ -586,3 +586,22 @@ func gives the scan outputs, and one tile reset register's clock pin reads
 stands at the leaf buffer and drives the wire to the register. The next
 run should end each chain's top share at the flop nearest its scan-out
 pin and put single-register delay cells beside the register.
+
+A second hand-run trial from run 22's scan database (6 threads) also gave
+the core scan outputs 100 ps outside in func, ended each chain's share of
+top flops at its end nearer the west edge, and put a port register's own
+delay cells beside it. Its chains are 1,481 to 1,482 flops; placement
+reads -46.5 ps (TNS -723.5 ps, against run 22's -10.7 ps); the tree keeps
+the port registers at -23.7 to +22.1 ps at SS and -19.3 to +23.4 ps at FF
+of a mean of 608.9 ps, and ends at -48.5 ps (TNS -1,107.5 ps, hold
++13.9 ps); global route reads -65.9 ps before repair (TNS -9,075 ps) and
+-81.6 ps (TNS -2,848 ps) after the first round, worse than the first
+trial. These changes are kept off the main line until a global route
+shows a gain.
+
+Run 22's detailed route (make, 8 threads) had 19,387 violations after its
+first pass (55 minutes) and 14,767 half-way through its second (48
+minutes later), much slower than run 18's (4,633 after the second pass,
+51 minutes in all at 12 threads), with the two trials beside it. It was
+still running when this record was written; no extraction, ECO or
+sign-off of run 22's top exists.
