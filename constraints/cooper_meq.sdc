@@ -112,12 +112,14 @@ set_output_delay {*}$cfg_outside -min 0    $register_outputs
 # port budgets. In func the core scan ports carry no data, since scan_en
 # holds every flop on its D input, and the pins of the chains that begin
 # and end in the east tiles lie across the die on the west edge: the outputs
-# are given 200 ps outside instead of 445, and the inputs 100 ps instead of
+# are given 100 ps outside instead of 445, and the inputs 100 ps instead of
 # 355. Run 21 missed by 151 ps at global route from scan_in[15] on the west
 # edge into the far-east tile's scan input, which the tile's timing model
-# times at the core period. In shift both keep the full budgets.
+# times at the core period, and run 22 by 52.5 ps from the end of chain 15
+# in the east to scan_out[15] with 200 ps outside. In shift both keep the
+# full budgets.
 set core_scan_in_budget  [dict get {func 100 shift 355} $mode]
-set core_scan_out_budget [dict get {func 200 shift 445} $mode]
+set core_scan_out_budget [dict get {func 100 shift 445} $mode]
 
 set_input_delay  {*}$core_outside -max $core_scan_in_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in

@@ -47,7 +47,7 @@ The block has 16 core chains on ``clk_core`` and one chain (16) on
 core chains keep the sample and symbol budgets in shift. In func the core
 scan ports carry no data, and the chains that begin and end in the east
 tiles reach their west-edge pins across the die, so their outputs are given
-200 ps outside instead of 445 ps and their inputs 100 ps instead of 355 ps.
+100 ps outside instead of 445 ps and their inputs 100 ps instead of 355 ps.
 The chip's test logic must register the outputs within that budget or
 ignore them outside test, and drive the inputs from a register, or hold
 them, so that they settle within 100 ps of the mean clock arrival in func.

@@ -19,12 +19,12 @@ odb   = "build/cooper_meq/6_final.odb"
 gds   = "build/cooper_meq/6_final.gds"
 
 # Drivers and loads of every port. The core scan ports carry no data in
-# func (100 ps in, 200 ps out) and keep the sample and symbol budgets in
-# shift; the sample, symbol and register port budgets are the locked ones.
+# func (100 ps each way) and keep the sample and symbol budgets in shift;
+# the sample, symbol and register port budgets are the locked ones.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.1]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.1]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 

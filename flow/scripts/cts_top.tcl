@@ -651,7 +651,9 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival, and sign-off holds the port
 # registers within 44 ps of it at every corner. A port register more than
-# 25 ps early at SS gets delay buffers on its own clock pin. Late ones are
+# 25 ps early at SS gets delay buffers on its own clock pin, beside it (run
+# 22's trial: a delay cell at the leaf buffer drove the wire to a tile reset
+# register, whose clock slew read 336 ps). Late ones are
 # few registers at the far end of a long leaf wire (run 22's first tree:
 # two symbol output registers 150 um from the rest of their leaf, at
 # +72 ps), so the late registers of a leaf in each 20 um square get a
@@ -725,7 +727,7 @@ proc port_window {registers margin} {
         }
         if {$arrival < $mean - $margin} {
             set count [expr {min(3, max(1, int(($mean - $arrival) / 22.0 + 0.5)))}]
-            delay_loads [list [get_pins "$name/CLK"]] $count $delay_master clock_port
+            delay_loads [list [get_pins "$name/CLK"]] $count $delay_master clock_port 1
             incr early
         } elseif {$arrival > $mean + $margin} {
             puts [format "port window: %s at %.1f ps, %.1f ps after the mean" $name $arrival [expr {$arrival - $mean}]]

@@ -76,14 +76,23 @@ set lengths {}
 set next_unit 0
 set taken 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set share {}
+    set share_units {}
     set target [expr {round(($chain + 1) * [llength $core_flops] / double($core_chains))}]
     while {$taken < $target && $next_unit < [llength $units]} {
         set unit [lindex $units $next_unit]
-        lappend share {*}$unit
+        lappend share_units $unit
         incr taken [llength $unit]
         incr next_unit
     }
+    # The share ends at whichever of its ends lies nearer the scan-out pin
+    # on the west edge, so that the path to the pin is short (run 22: 52.5
+    # ps short from chain 15's end in the east). Units keep their order.
+    set first_x [lindex [[lindex $share_units 0 0] getLocation] 0]
+    set last_x  [lindex [[lindex $share_units end end] getLocation] 0]
+    if {$last_x > $first_x} {
+        set share_units [lreverse $share_units]
+    }
+    set share [concat {*}$share_units]
 
     set tile_pins {}
     foreach net [scan_buffered_nets [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
