@@ -594,10 +594,21 @@ delay cells beside it. Its chains are 1,481 to 1,482 flops; placement
 reads -46.5 ps (TNS -723.5 ps, against run 22's -10.7 ps); the tree keeps
 the port registers at -23.7 to +22.1 ps at SS and -19.3 to +23.4 ps at FF
 of a mean of 608.9 ps, and ends at -48.5 ps (TNS -1,107.5 ps, hold
-+13.9 ps); global route reads -65.9 ps before repair (TNS -9,075 ps) and
--81.6 ps (TNS -2,848 ps) after the first round, worse than the first
-trial. These changes are kept off the main line until a global route
-shows a gain.
++13.9 ps); global route reads -65.9 ps before repair (TNS -9,075 ps),
+-81.6 ps (TNS -2,848 ps) after the first round and -34.7 ps (TNS
+-834.0 ps, hold -7.0 ps) after the second. ``scan_out[15]`` and the clock
+slew of the tile reset register no longer miss; the worst are the
+adaptation core's paths:
+
+.. code-block:: text
+
+   u_adapt/e1_magnitude[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)   1501.99 1536.73  -34.74 (VIOLATED)
+   u_adapt/e1_magnitude[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  1508.96 1538.60  -29.63 (VIOLATED)
+   u_adapt/g_step_copy[2].u_step_copy/difference[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1517.50 1546.12 -28.61 (VIOLATED)
+
+Against the first trial the worst slack is 17.8 ps better and the TNS
+463 ps worse, from a placement that reads 35.8 ps worse; the changes are
+on the main line from commit 817675a.
 
 Run 22's detailed route (make, 8 threads) had 19,387 violations after its
 first pass (55 minutes) and 14,767 half-way through its second (48

@@ -105,9 +105,9 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT; with the tree kept as built, a trial from the same placement read -52.5 ps (TNS -371.2 ps), led by `scan_out[15]` in func and the error magnitude registers (-16 ps). |
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT. With the tree kept as built, scan outputs at 100 ps in func and chain ends near the west edge, a hand-run trial from run 22's scan database read -34.7 ps at global route (TNS -834.0 ps, hold -7.0 ps), led by the adaptation core's error magnitude registers. |
 | equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
-| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage; slew and skew of a routed top not yet measured; one port delay cell at the leaf buffer gave 336 ps of clock slew in the trial. |
+| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage (the second trial: -23.7 to +22.1 ps); slew and skew of a routed top not yet measured. |
 | electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 22 still has slew misses at global route on the Booth multiplier inputs; the routed ECO sizes and buffers, not yet run on run 22. |
 | flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check now takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
 | power shares | top run 16: idle 36.5%, half load 71.4% | Run 22's designed tree not yet measured at TT. |
