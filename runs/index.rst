@@ -39,6 +39,7 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 21    cooper_meq  global route  -151.0       -1,910.1     +2.3        0         not run   not run     ``top_route.rst``
 22    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 22    cooper_meq  global route  -76.5        -1,701.7     -0.2        0         not run   not run     ``top_route.rst``
+23    cooper_meq  global route  -34.7        -834.0       -7.0        0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -84,7 +85,8 @@ after the two repair rounds.
 Run 22 is a new build by make in an empty build folder with NUM_CORES=8:
 the tile at commit d6c9b3f, whose row is its whole sign-off run (SIGNOFF
 PASS), and the top at commit 0269caf, whose row gives global-route slack
-after the two repair rounds.
+after the two repair rounds. Run 23 is the top by make at commit 66b5479
+with NUM_CORES=6, from run 22's scan database, also after two rounds.
 
 2. Pictures
 ===========

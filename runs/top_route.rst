@@ -616,3 +616,17 @@ minutes later), much slower than run 18's (4,633 after the second pass,
 51 minutes in all at 12 threads), with the two trials beside it. It was
 still running when this record was written; no extraction, ECO or
 sign-off of run 22's top exists.
+
+Run 23 repeats the second trial by ``make`` at commit 66b5479 with
+NUM_CORES=6, in a build folder that took run 22's tile and the top's
+synthesis, floorplan, grid and scan databases unchanged. Placement (-46.5
+ps, TNS -723.5 ps), the tree (port registers -23.7 to +22.1 ps at SS and
+-19.3 to +23.4 ps at FF of a mean of 608.9 ps) and global route (-34.7 ps,
+TNS -834.0 ps, hold -7.0 ps, no overflow) repeat the trial's figures
+exactly. It was not routed in detail.
+
+Run 22's detailed route ended its second pass with 5,965 violations (about
+110 minutes in), and had 5,159 at 90% of its third when the stop came; its
+first pass's 23,485 violations were mostly on M2 (end-of-line keep-out
+6,807, recheck 2,244, shorts 2,170), so the next run should give M2 a
+larger global-route adjustment than the 0.25 of every layer.

@@ -105,7 +105,7 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT. With the tree kept as built, scan outputs at 100 ps in func and chain ends near the west edge, a hand-run trial from run 22's scan database read -34.7 ps at global route (TNS -834.0 ps, hold -7.0 ps), led by the adaptation core's error magnitude registers. |
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT. With the tree kept as built, scan outputs at 100 ps in func and chain ends near the west edge, run 23 (make at 66b5479, NUM_CORES=6, from run 22's scan database) reads -34.7 ps at global route (TNS -834.0 ps, hold -7.0 ps), led by the adaptation core's error magnitude registers. |
 | equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
 | clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage (the second trial: -23.7 to +22.1 ps); slew and skew of a routed top not yet measured. |
 | electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 22 still has slew misses at global route on the Booth multiplier inputs; the routed ECO sizes and buffers, not yet run on run 22. |
