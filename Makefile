@@ -194,8 +194,13 @@ TOP_RTL     = $(filter-out $(RTL_DIR)/meq_tile%,$(sort $(wildcard $(RTL_DIR)/*.s
 # global routing overflows across the spine.
 SPINE_HEIGHT ?= 52
 
-# Target density of the top's global placement.
-TOP_PLACE_DENSITY ?= 0.60
+# Target density of the top's global placement. At 0.60 (runs 20 to 23) the
+# adaptation core's cells filled 55% to 67% of its 12.5 um bins after the
+# tree stage, and run 22's detailed route still had 5,159 markers in its
+# third pass, nearly all there (most on M2: end-of-line keep-outs, shorts).
+# The spine's rows are about five times the top's cell area, and runs 12 to
+# 16 placed at 0.45, whose detailed route converged.
+TOP_PLACE_DENSITY ?= 0.45
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top groute-top report-top cts-top route-top \
         final-top gds-top
@@ -314,6 +319,14 @@ clean-tile:
 	rm -rf $(TILE)
 clean-top:
 	rm -rf $(TOP)
+
+# Release: both levels rebuilt, then every sign-off run and own check with
+# one verdict a line (build/release/verdicts.txt), as in
+# make signoff RUN=24. SIGNOFF_JOBS is the sign-off runs' job count.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: tile top
+	bash $(SCRIPTS)/release.sh $(BUILD_DIR) $(SIGNOFF_JOBS) $(RUN)
 
 # Floorplan and scan checks
 include flow/check.mk

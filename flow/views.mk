@@ -25,9 +25,9 @@ TOP_HANDOFF_VIEWS  = $(addprefix $(TOP_HANDOFF)/cooper_meq, \
 .PHONY: handoff handoff-pins-bad handoff-lef-bad
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff signoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
-$(error name the run of the layouts, as in make handoff RUN=18)
+$(error name the run of the layouts, as in make handoff RUN=24 or make signoff RUN=24)
 endif
 endif
 
