@@ -328,6 +328,18 @@ SIGNOFF_JOBS ?= 4
 signoff: tile top
 	bash $(SCRIPTS)/release.sh $(BUILD_DIR) $(SIGNOFF_JOBS) $(RUN)
 
+# Passes only if the release script fails when the top's sign-off run and
+# the flat timing fail, with stand-ins for signoff and make
+# (tests/cases/release_stubs) that build and judge nothing.
+.PHONY: release-bad
+release-bad:
+	@mkdir -p $(BUILD_DIR)/release_bad
+	! PATH=$(CURDIR)/tests/cases/release_stubs:$$PATH bash $(SCRIPTS)/release.sh $(BUILD_DIR)/release_bad 1 0 \
+	    > $(BUILD_DIR)/release_bad.log 2>&1
+	grep '^RELEASE CHECKS FAIL: 2 of 25 items failed' $(BUILD_DIR)/release_bad.log
+	grep '^FAIL  signoff cooper_meq' $(BUILD_DIR)/release_bad/release/verdicts.txt
+	grep '^FAIL  flat-timing ' $(BUILD_DIR)/release_bad/release/verdicts.txt
+
 # Floorplan and scan checks
 include flow/check.mk
 

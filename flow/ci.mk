@@ -4,17 +4,20 @@
 
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-vectors ci-model ci-function ci-tile ci-top
-ci: ci-vectors ci-model ci-function ci-tile ci-top
+.PHONY: ci ci-vectors ci-model ci-release ci-function ci-tile ci-top
+ci: ci-vectors ci-model ci-release ci-function ci-tile ci-top
 
 # Vectors and model
 ci-vectors:
 	rm -rf $(CI_DIR)/cases
 	python3 model/gen_cases.py $(CI_DIR)/cases > /dev/null
-	diff -r $(CI_DIR)/cases tests/cases
+	diff -r -x release_stubs $(CI_DIR)/cases tests/cases
 
 ci-model:
 	python3 -m unittest model/test_model.py
+
+# The release script's verdict table, on stand-ins that judge nothing
+ci-release: release-bad
 
 # Function checks of both levels
 ci-function:

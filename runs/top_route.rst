@@ -630,3 +630,73 @@ Run 22's detailed route ended its second pass with 5,965 violations (about
 first pass's 23,485 violations were mostly on M2 (end-of-line keep-out
 6,807, recheck 2,244, shorts 2,170), so the next run should give M2 a
 larger global-route adjustment than the 0.25 of every layer.
+
+13. Spread placement again (run 24)
+===================================
+
+Runs 20 to 23 were the first built by ``make``, whose default top
+density had stayed at 0.60 while runs 12 to 18 were placed at 0.45 from
+the command line. Over 12.5 um bins of run 23's routed-estimate database,
+the top's cells fill 55% to 67% of every bin of the adaptation core (x = 75
+to 290 um), and the spine east of it less than 10%. Run 22's detailed route
+markers after its second pass lay in the same bins: of 5,008 marker
+sources, 4,913 named an adaptation-core net, and the 25 um bins at x = 100
+to 175 um, y = 100 to 125 um held 2,400 of them. A global-route probe on run
+23's database with M2 reduced by 50% in place of 25% needed more than 19
+rounds of overflow repair and was stopped, so M2 keeps the platform's
+reduction and the spine is spread instead: ``TOP_PLACE_DENSITY`` is 0.45 by
+default (commit 04098ba).
+
+Run 24 rebuilds the top by ``make`` at commit 04098ba with NUM_CORES=8 in
+run 22's build folder, whose tile, synthesis, floorplan, grid and scan
+stages are unchanged in content and were not rerun:
+
+==========================================  ================  ================
+Figure (SS)                                 Run 23 (0.60)     Run 24 (0.45)
+==========================================  ================  ================
+Setup after placement                       -46.5 ps          -9.1 ps
+                                            (TNS -723.5)      (TNS -32.4)
+Mean register arrival, tree stage           608.9 ps          616.0 ps
+Port registers about the mean, SS / FF      -23.7..+22.1 /    -24.5..+11.3 /
+                                            -19.3..+23.4 ps   -15.3..+24.4 ps
+Setup / hold after the tree and repair      -48.5 / +13.9 ps  -78.7 / +17.0 ps
+Global route, before repair                 -65.9 ps          -98.8 ps
+                                            (TNS -9,075)      (TNS -17,441)
+Global route, after two rounds              -34.7 ps          -43.6 ps
+                                            (TNS -834.0,      (TNS -827.4,
+                                            hold -7.0)        hold +1.8)
+Global-route overflow                       0                 0
+==========================================  ================  ================
+
+After the tree the worst endpoints are the tap bank's accumulators (186
+endpoints to -55.7 ps) and broadcast taps (72 to -43.7 ps), from the
+register file's tap enables, whose clock comes 86 ps after the
+accumulators' behind the register file's gates, and the far sample input
+gate's enable (-78.5 ps). After global route they are the error magnitude
+registers and that gate:
+
+.. code-block:: text
+
+   u_adapt/e1_magnitude[44]$_DFF_P_/D                 -43.58
+   u_adapt/e1_magnitude[63]$_DFF_P_/D                 -42.78
+   u_adapt/e1_magnitude[45]$_DFF_P_/D                 -40.76
+   u_distribute/g_input[5].u_input_gate/u_icg/ENA     -39.75
+
+The sample input gate's check is timed from the port budget, which counts
+from a reference register's late clock (5% cell and net derate), to the
+gate's early clock, with no common path given back, since the data comes
+from a port. On run 24's tree at SS the far-east gate's clock pin reads
+455 ps early and 522 ps late against a reference of 652 ps: the 96
+registers behind it spread over 136 um and take the gate's clock through
+three BUFx12 levels, and the derates on the 1.1 ns of clock path ahead of
+the check add about 55 ps to the difference. Two hand-run trials from run
+24's placement (6 threads, beside run 24's detailed route) test the cause:
+
+- Trial A gives the buffers and inverters behind the six sample input gates
+  (87 cells) SLVT right after the tree is built, so that the balance puts
+  the time saved ahead of the gate. The gate's early clock moved from 438
+  to 455 ps after the tree's balance; its check read -58.7 ps after the
+  tree's repair (run 24: -75.3 ps) and -24.3 ps after global route and two
+  rounds (run 24: -39.8 ps). The whole top read -24.3 ps there (TNS
+  -161.7 ps, hold -9.0 ps, against -43.6 ps, TNS -827.4 ps and +1.8 ps),
+  led by that gate and the east SRAM's write data (-22.3 ps).
