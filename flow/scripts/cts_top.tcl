@@ -384,6 +384,59 @@ puts "[dict size $port_registers] registers on port paths"
 puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $port_gates]"
 
 # ----------------------------------------------------------------------------
+# Fast trees behind the sample input gates
+# ----------------------------------------------------------------------------
+# A sample input gate's enable comes from smp_valid at the port budget after
+# the mean, and the gate's clock comes before the mean by the tree behind
+# it. In run 24 the far-east gate drove its 96 registers, spread over
+# 136 um, through three BUFx12 levels: 178 ps at SS on placement estimates
+# and 226 ps on global-route wires, and its gating check missed by 78.5 ps
+# after the tree and 39.8 ps after global route. The buffers and inverters
+# behind these gates (about eleven a gate) take SLVT, and the balance below
+# puts the time that saves ahead of the gate, which moves the gate's clock
+# later by as much.
+proc fast_gate_trees {gate_names} {
+    global block
+    set db [ord::get_db]
+    set swapped 0
+    foreach name $gate_names {
+        set gate [$block findInst $name]
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(BUF|INV)\S+_ASAP7_75t_[LR]$} $master]} {
+                    continue
+                }
+                set fast [$db findMaster [regsub {_[LR]$} $master _SL]]
+                if {$fast eq "NULL"} {
+                    error "cts_top.tcl: no SLVT twin of $master"
+                }
+                $inst swapMaster $fast
+                incr swapped
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $swapped
+}
+set fast_cells [fast_gate_trees [dict keys $port_gates]]
+if {[dict size $port_gates] > 0 && $fast_cells == 0} {
+    error "cts_top.tcl: no tree cell behind the sample input gates"
+}
+puts "$fast_cells tree cells behind the sample input gates take SLVT"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance of the gated groups
 # ----------------------------------------------------------------------------
 # Each gated group is brought to one target by delay buffers behind its
@@ -400,6 +453,15 @@ puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $
 # since their buffers would run in idle.
 set delay_master BUFx2_ASAP7_75t_L
 set balance_step 22.0
+
+# The sample input gates' groups aim 16 ps after the target. Their gating
+# check is timed from the port budget, which counts from a reference
+# register's late clock, to the gate's early clock, and the 5% derates on
+# cells and nets have no common path to give back there: at SS in run 24
+# the far-east gate's clock read 455 ps on that check and 522 ps late,
+# against a reference of 652 ps. The port window below still holds each
+# sample register within 25 ps of the mean at SS.
+set sample_gate_lead 16.0
 
 # The arrival of each gated group, measured by its port registers where it
 # has any, as {name {arrival size port_group}}.
@@ -465,7 +527,11 @@ proc pad_groups {target} {
     }
     dict for {name entry} [gated_group_arrivals] {
         lassign $entry arrival size
-        set count [expr {int(($target - $arrival) / $balance_step + 0.5)}]
+        set aim $target
+        if {[dict exists $port_gates $name]} {
+            set aim [expr {$target + $::sample_gate_lead}]
+        }
+        set count [expr {int(($aim - $arrival) / $balance_step + 0.5)}]
         if {$count <= 0} {
             continue
         }
@@ -479,7 +545,7 @@ proc pad_groups {target} {
         }
         incr added $count
         puts [format "gate %s: %d registers at %.1f ps against %.1f ps, %d delay buffers %s" \
-            $name $size $arrival $target $count $where]
+            $name $size $arrival $aim $count $where]
     }
     estimate_parasitics -placement
     return $added
@@ -513,10 +579,15 @@ proc balance_roots {} {
 # +42 ps after the mean. The other groups' delay buffers then load the
 # register tree and move the unpadded groups, so the groups are measured
 # and padded a second time.
+# A sample input gate's group counts less its lead, so that the lead
+# does not move the target.
 proc balance_target {} {
     set target [mean_clock_arrival clk_core slow]
     dict for {name entry} [gated_group_arrivals] {
         lassign $entry arrival size port_group
+        if {[dict exists $::port_gates $name]} {
+            set arrival [expr {$arrival - $::sample_gate_lead}]
+        }
         if {$port_group} {
             set target [expr {max($target, $arrival)}]
         }
