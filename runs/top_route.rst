@@ -700,3 +700,41 @@ the check add about 55 ps to the difference. Two hand-run trials from run
   rounds (run 24: -39.8 ps). The whole top read -24.3 ps there (TNS
   -161.7 ps, hold -9.0 ps, against -43.6 ps, TNS -827.4 ps and +1.8 ps),
   led by that gate and the east SRAM's write data (-22.3 ps).
+- Trial B adds a lead of 16 ps to the sample input gates' groups, so that
+  the balance puts one more delay cell ahead of each gate, inside the port
+  window (port registers -24.8 to +23.9 ps at SS and -17.4 to +22.3 ps at
+  FF of a mean of 618.4 ps). The far-east gate's check read -43.8 ps after
+  the tree's repair, and met after global route and two rounds, where the
+  top read -30.6 ps (TNS -1,407.4 ps, hold -0.6 ps), led by the tap bank's
+  accumulators (-30.6 ps) from the register file's tap enables. The hold
+  repair after the tree ended at -12.2 ps on register file scan inputs
+  (522 hold buffers, against 5,627 in run 24), which the repairs after
+  global route then closed.
+
+Global-route slack of one placement moves by 20 ps or more from one route
+to the next (run 24's database, routed again by hand: -33.7 ps against the
+stage's -43.6 ps), so the trials are judged by the gate's own check, which
+both improve. Both changes are in ``cts_top.tcl`` from commit 353e98b on,
+for the next run; run 24 was built without them.
+
+Run 24's detailed route (8 threads) is as slow as run 22's, with a fifth
+fewer markers:
+
+=====================  ==========  ==========  ===============
+Pass                   0           1           2
+=====================  ==========  ==========  ===============
+Markers, run 22        23,485      5,965       5,159 at 90%
+Markers, run 24        21,191      4,749       4,123 at 60%
+Minutes, run 24        48          79          running
+=====================  ==========  ==========  ===============
+
+Of the 4,087 markers after its second pass, the sources name an
+adaptation-core net 4,355 times (a marker can name two nets), the tap
+bank 2,528 times, and the 25 um bins at x = 100 to 200 um, y = 75 to 125 um hold 2,400 of
+them, where the top's cells now fill 38% to 54% of each 12.5 um bin (55%
+to 67% in run 23). The spread placement thus halved the local density but
+not the tap bank's markers, which come from its wiring more than from its
+cell area: the accumulators and the broadcast taps of 64 bits a tap. The
+next run should give the tap bank's cells more room for pin access (cell
+padding of two sites, or a lower density for that module alone) and be
+judged by the first two passes' markers in those bins.

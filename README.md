@@ -32,15 +32,19 @@ setup +7.5 ps at SS, hold +11.5 ps at FF), and its own checks pass on it
 The top's last whole `signoff` run is run 18 (commit 55e6753), which ends
 **SIGNOFF FAIL** on slack with equiv, rtl, clocks and electrical open.
 
-Run 22 rebuilds the top by `make` from the same empty folder (commits
-d6c9b3f and 0269caf): scan chains through the tiles first, the designed
-clock tree with the port registers inside the window (-25.3 to +24.1 ps
-at SS, -15.6 to +31.3 ps at FF of a mean of 599.0 ps), and global route
-without overflow at -76.5 ps (TNS -1,701.7 ps, hold -0.2 ps), led by the
-adaptation core's error magnitude registers and the far-east sample input
-gate. Its detailed route, ECO and sign-off had not finished when this
-README was written; `runs/top_route.rst` gives the stages that did. The
-RTL is frozen at commit dcd4ea2. The table below gives the targets of the
+Run 24 rebuilds the top by `make` at commit 04098ba with NUM_CORES=8, in
+the build folder of run 22, whose tile, synthesis, floorplan, grid and scan
+stages are unchanged in content: placement at a target density of 0.45,
+the designed clock tree (port registers -24.5 to +11.3 ps at SS and -15.3
+to +24.4 ps at FF of a mean of 616.0 ps) and global route without overflow
+at -43.6 ps (TNS -827.4 ps, hold +1.8 ps), led by the adaptation core's
+error magnitude registers and the far-east sample input gate. Its detailed
+route had 21,191 markers after the first pass (48 minutes) and 4,749
+after the second (79 minutes), nearly all in the adaptation core's tap
+bank, and was still running when this README was written, so no routed,
+extracted or signed-off top of it exists. `runs/top_route.rst` gives the
+stages that ran and two trials for the sample input gate. The RTL is
+frozen at commit dcd4ea2. The table below gives the targets of the
 specification against what has been measured, with the run that measured
 each figure (`runs/index.rst`).
 
@@ -105,7 +109,7 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 22: -76.5 ps at global route (TNS -1,701.7 ps) | Run 22's tree repair swapped the trunk and tile tree to SLVT. With the tree kept as built, scan outputs at 100 ps in func and chain ends near the west edge, run 23 (make at 66b5479, NUM_CORES=6, from run 22's scan database) reads -34.7 ps at global route (TNS -834.0 ps, hold -7.0 ps), led by the adaptation core's error magnitude registers. |
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 24: -43.6 ps at global route (TNS -827.4 ps, hold +1.8 ps) | Run 24 (make at 04098ba, density 0.45) leads with the error magnitude registers and the far-east sample input gate, whose check loses about 55 ps to the clock derates. The trials of section 13 of `runs/top_route.rst` give the sample gates' trees SLVT and a 16 ps lead. Run 24's detailed route was not finished. |
 | equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
 | clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage (the second trial: -23.7 to +22.1 ps); slew and skew of a routed top not yet measured. |
 | electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 22 still has slew misses at global route on the Booth multiplier inputs; the routed ECO sizes and buffers, not yet run on run 22. |
@@ -154,6 +158,13 @@ check does not count it. `make tile` and `make top` build the levels into
 `build/`, and `signoff run signoff/meq_tile.toml` signs the tile off. `make
 handoff RUN=N` writes the hand-off views of both levels and their manifest
 into `build/handoff/` from the final layouts as they stand.
+
+`make signoff RUN=N` builds both levels (nothing that is up to date) and
+then runs `signoff` on the tile and the top and every own check below with
+its damaged-input twin, one verdict a line in `build/release/verdicts.txt`,
+and fails if any item fails; `make release-bad` shows that it fails, with
+stand-ins for `signoff` and `make` that judge nothing. It has not yet been
+run on a routed top, so its running time is not known.
 
 `make pictures-top RUN=19` draws the top's databases as they stand, without
 building anything, into `build/cooper_meq/reports/`. The pictures are
