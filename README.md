@@ -111,8 +111,8 @@ Open (each stands in `signoff/pending`):
 |---|---|---|
 | slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 24: -43.6 ps at global route (TNS -827.4 ps, hold +1.8 ps) | Run 24 (make at 04098ba, density 0.45) leads with the error magnitude registers and the far-east sample input gate, whose check loses about 55 ps to the clock derates. The trials of section 13 of `runs/top_route.rst` give the sample gates' trees SLVT and a 16 ps lead. Run 24's detailed route was not finished. |
 | equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
-| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 22's tree holds the port registers at -25.3 to +24.1 ps (SS) of the mean at the clock stage (the second trial: -23.7 to +22.1 ps); slew and skew of a routed top not yet measured. |
-| electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 22 still has slew misses at global route on the Booth multiplier inputs; the routed ECO sizes and buffers, not yet run on run 22. |
+| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 24's tree holds the port registers at -24.5 to +11.3 ps (SS) and -15.3 to +24.4 ps (FF) of the mean at the clock stage; slew and skew of a routed top not yet measured. |
+| electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 24 reads no slew, capacitance or fanout violator at global route; the routed ECO sizes and buffers, not yet run on a routed top of this flow. |
 | flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check now takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
 | power shares | top run 16: idle 36.5%, half load 71.4% | Run 22's designed tree not yet measured at TT. |
 
