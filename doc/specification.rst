@@ -80,23 +80,25 @@ The clock budget and the figures of the final layout are given in the
 following table.
 
 ==========================================  ===================  ==========================================
-Item                                        Budget               Run 22, clock stage (SS / FF)
+Item                                        Budget               Run 24, clock stage (SS / FF)
 ==========================================  ===================  ==========================================
-``clk_core`` pin to the spine's centre      200 ps at SS         195.6 / 125.2 ps (three BUFx12 stages)
-Tile clock pins                             mean less the tile   370 to 406 / 248 to 277 ps
-                                            tree, within 12 ps
+``clk_core`` pin to the spine's centre      200 ps at SS         195.6 / 125.2 ps in run 22 (three BUFx12
+                                                                 stages)
+Tile clock pins                             mean less the tile   374.2 to 410.8 / 245.4 to 274.8 ps (over
+                                            tree, within 12 ps   the budget's 12 ps: 36.6 ps apart at SS)
 Inside a tile (tile model, least to most)   at most 225 ps SS    182.7 to 221.8 / 109.4 to 134.1 ps;
                                                                  136.0 to 165.7 ps at TT
-Mean arrival at the top's registers         at most 650 ps SS    599.0 / 386.5 ps
-Port registers about the mean               25 ps SS, 44.4 ps    -25.3 to +24.1 / -15.6 to +31.3 ps
+Mean arrival at the top's registers         at most 650 ps SS    616.0 / 388.2 ps
+Port registers about the mean               25 ps SS, 44.4 ps    -24.5 to +11.3 / -15.3 to +24.4 ps
                                             limit
 Clock slew at the leaves                    60 ps at TT          not measured on a routed top yet
 Tree power, idle                            15% of full load     not measured on a routed top yet
                                             with the rest
 ==========================================  ===================  ==========================================
 
-The figures are those of the clock stage of run 22 on placement wire
-estimates (Runs, run 22). A repair after the tree swapped the trunk and
+The figures are those of the clock stage of run 24 on placement wire
+estimates (Runs, run 24), except the trunk's, which is run 22's; the tile is
+that of run 22 in both. A repair after the tree swapped the trunk and
 tile tree buffers to SLVT there and moved the mean from 640 to 599 ps;
 the tree's buffers are now kept as built through every repair.
 
