@@ -717,16 +717,19 @@ stage's -43.6 ps), so the trials are judged by the gate's own check, which
 both improve. Both changes are in ``cts_top.tcl`` from commit 353e98b on,
 for the next run; run 24 was built without them.
 
-Run 24's detailed route (8 threads) is as slow as run 22's, with a fifth
-fewer markers:
+Run 24's detailed route (8 threads) is as slow a pass as run 22's, with a
+fifth fewer markers:
 
-=====================  ==========  ==========  ===============
-Pass                   0           1           2
-=====================  ==========  ==========  ===============
-Markers, run 22        23,485      5,965       5,159 at 90%
-Markers, run 24        21,191      4,749       4,123 at 60%
-Minutes, run 24        48          79          running
-=====================  ==========  ==========  ===============
+=====================  ==========  ==========  ============  ======  ======
+Pass                   0           1           2             3       4
+=====================  ==========  ==========  ============  ======  ======
+Markers, run 22        23,485      5,965       5,159 at 90%  -       -
+Markers, run 24        21,191      4,749       3,775         222     18
+Minutes, run 24        48          79          48            32      11
+=====================  ==========  ==========  ============  ======  ======
+
+The third and fourth passes, which run 22 never reached, take the markers
+down as in run 18 (3,674 to 179 to 28).
 
 Of the 4,087 markers after its second pass, the sources name an
 adaptation-core net 4,355 times (a marker can name two nets), the tap
@@ -738,3 +741,20 @@ cell area: the accumulators and the broadcast taps of 64 bits a tap. The
 next run should give the tap bank's cells more room for pin access (cell
 padding of two sites, or a lower density for that module alone) and be
 judged by the first two passes' markers in those bins.
+
+Run 25 builds the flow of commit 353e98b (the sample gate changes) by
+``make`` with NUM_CORES=8 in a build folder copied from run 24's through
+placement, which is unchanged in content (its clock stage repeats trial
+B's figures exactly). Global route reads -66.4 ps before repair (TNS
+-9,879.8 ps), -135.2 ps after the first round and -22.0 ps (TNS -392.4 ps,
+hold -1.3 ps, no overflow) after the second, led by the far-east sample
+input gate and the step copies:
+
+.. code-block:: text
+
+   u_distribute/g_input[5].u_input_gate/u_icg/ENA              -21.96
+   u_adapt/u_bank/accumulators[638]$_SDFF_PN0_/D               -16.68
+   u_adapt/g_step_copy[1].u_step_copy/sum[11]$_DFF_P_/D        -16.31
+
+Trial B, the same flow at 6 threads, met that gate's check at global route;
+the two differ in the global router's threads only.
