@@ -40,7 +40,7 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 22    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 22    cooper_meq  global route  -76.5        -1,701.7     -0.2        0         not run   not run     ``top_route.rst``
 23    cooper_meq  global route  -34.7        -834.0       -7.0        0         not run   not run     ``top_route.rst``
-24    cooper_meq  global route  -43.6        -827.4       +1.8        0         18        not run     ``top_route.rst``
+24    cooper_meq  global route  -43.6        -827.4       +1.8        0         0         not run     ``top_route.rst``
 25    cooper_meq  global route  -22.0        -392.4       -1.3        0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
@@ -92,7 +92,7 @@ with NUM_CORES=6, from run 22's scan database, also after two rounds.
 Run 24 is the top by make at commit 04098ba (placement density 0.45) with
 NUM_CORES=8 in run 22's build folder, from run 22's scan database, after
 two rounds; its DRC column is its detailed route's markers after the
-fifth pass, the last one finished when this table was written. Run 25 is
+ninth and last pass. Run 25 is
 the top by make at commit 353e98b with NUM_CORES=8, from run 24's
 placement (unchanged in content), after two rounds.
 

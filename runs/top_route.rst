@@ -720,16 +720,32 @@ for the next run; run 24 was built without them.
 Run 24's detailed route (8 threads) is as slow a pass as run 22's, with a
 fifth fewer markers:
 
-=====================  ==========  ==========  ============  ======  ======
-Pass                   0           1           2             3       4
-=====================  ==========  ==========  ============  ======  ======
-Markers, run 22        23,485      5,965       5,159 at 90%  -       -
-Markers, run 24        21,191      4,749       3,775         222     18
-Minutes, run 24        48          79          48            32      11
-=====================  ==========  ==========  ============  ======  ======
+=====================  ==========  ==========  ============  ======  ======  =====================
+Pass                   0           1           2             3       4       5 to 8
+=====================  ==========  ==========  ============  ======  ======  =====================
+Markers, run 22        23,485      5,965       5,159 at 90%  -       -       -
+Markers, run 24        21,191      4,749       3,775         222     18      7, 6, 6, 0
+Minutes, run 24        48          79          48            32      11      25, 2, 2, 27
+=====================  ==========  ==========  ============  ======  ======  =====================
 
 The third and fourth passes, which run 22 never reached, take the markers
-down as in run 18 (3,674 to 179 to 28).
+down as in run 18 (3,674 to 179 to 28), and the route ends clean after nine
+passes, 4 hours 35 minutes in all. The last six markers were shorts on M2
+and M3, four of them between signal pins of the adaptation core and the
+snapshot unit (x = 134 to 167 um, y = 107 to 124 um) and the rail stacks
+of VDD and VSS; the passes that had only those few to mend ran on one
+thread for most of their time.
+
+Run 24's extracted wires (the project's OpenRCX run, before the ECO) read
+-140.3 ps at SS (TNS -24,162 ps), hold -19.5 ps at FF and 259 slew
+violations, against -43.6 ps at global route:
+
+.. code-block:: text
+
+   u_distribute/g_input[5].u_input_gate/u_icg/ENA        -140.27
+   u_snapshot/u_snap_y/u_macro/ce_in                     -126.10
+   u_adapt/u_bank/accumulators[165]$_SDFF_PN0_/D         -111.81
+   u_collect/sym_data[137]$_DFF_P_/SI (hold, FF)          -19.45
 
 Of the 4,087 markers after its second pass, the sources name an
 adaptation-core net 4,355 times (a marker can name two nets), the tap

@@ -39,10 +39,13 @@ the designed clock tree (port registers -24.5 to +11.3 ps at SS and -15.3
 to +24.4 ps at FF of a mean of 616.0 ps) and global route without overflow
 at -43.6 ps (TNS -827.4 ps, hold +1.8 ps), led by the adaptation core's
 error magnitude registers and the far-east sample input gate. Its detailed
-route went from 21,191 markers after the first pass to 4,749, 3,775, 222
-and 18 after the fifth (about 3.7 hours at 8 threads), nearly all in the
-adaptation core's tap bank, and was still running when this README was
-written, so no extracted or signed-off top of it exists. Run 25 builds the
+route went from 21,191 markers after the first pass to 4,749, 3,775, 222,
+18 and none after the ninth (4 h 35 min at 8 threads), the markers nearly
+all in the adaptation core's tap bank. Its extracted wires read -140.3 ps
+at SS before the ECO (TNS -24,162 ps, hold -19.5 ps at FF), led by the
+far-east sample input gate, the east SRAM's enable and the tap bank's
+accumulators; its ECO and sign-off were running when this README was
+written. Run 25 builds the
 sample gate changes of commit 353e98b by `make` from run 24's placement and
 reads -22.0 ps at global route (TNS -392.4 ps, hold -1.3 ps).
 `runs/top_route.rst` gives the stages that ran and two trials for the
