@@ -66,12 +66,15 @@ proc clock_buffer {name master_name x y input_net} {
 # clock gate or SRAM they go beside the load instead, so that the last
 # delay cell drives a short wire and the gate's clock has a sharp edge: a
 # BUFx2 at the leaf buffer drove 19 fF of wire to the far-east sample
-# input gate, whose setup time then read 78.5 ps (run 22).
+# input gate, whose setup time then read 78.5 ps (run 22). Beside the load
+# means beside its pin: placed at the east SRAM's origin, the last delay
+# cell ahead of it was legalized away and drove 34 fF, and the SRAM's
+# clock read 204 ps of slew on run 24's extracted wires.
 proc delay_loads {load_pins count master_name name {at_load 0}} {
     set driver [net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]]
     lassign [[$driver getInst] getLocation] x y
     if {$at_load} {
-        lassign [[[sta::sta_to_db_pin [lindex $load_pins 0]] getInst] getLocation] x y
+        lassign [pin_location [sta::sta_to_db_pin [lindex $load_pins 0]]] x y
     }
     set added {}
     for {set i 0} {$i < $count} {incr i} {
