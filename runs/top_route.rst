@@ -774,3 +774,15 @@ input gate and the step copies:
 
 Trial B, the same flow at 6 threads, met that gate's check at global route;
 the two differ in the global router's threads only.
+
+On run 24's extracted wires (SS, late) the clock takes 238.1 ps from
+``clk_core`` to the spine's centre (31.5, 83.4 and 115.0 ps for the three
+BUFx12 stages and their 125 to 130 um wires, against the 200 ps budget and
+run 22's 195.6 ps estimate), and the sample gate's budget counts from
+``u_adapt/e1_digits[12]``, whose late clock reads 723.1 ps. The far-east
+gate's early clock reads 493.3 ps, so the check misses by 139.2 ps there:
+the input reaches the gate 361.7 ps after the budget, 65.7 ps of it at the
+port. The east SRAM's enable misses because the last of the three delay
+cells that the skew step put ahead of its clock pin stood at the SRAM's
+origin and was legalized away from it: it drives 34 fF and the SRAM's clock
+pin reads 204 ps of slew. Commit 2b8bcc6 places such cells at the pin.
