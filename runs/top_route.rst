@@ -786,3 +786,30 @@ port. The east SRAM's enable misses because the last of the three delay
 cells that the skew step put ahead of its clock pin stood at the SRAM's
 origin and was legalized away from it: it drives 34 fF and the SRAM's clock
 pin reads 204 ps of slew. Commit 2b8bcc6 places such cells at the pin.
+
+``flow/scripts/rc_correlation.tcl``, run by hand on run 24's global-route
+database and the OpenRCX extraction of its detailed route (SS), gives the
+global-route estimate against the extraction on the 100 worst extracted
+endpoints:
+
+.. code-block:: text
+
+   Design at SS
+     extracted          WNS -139.2 ps, TNS -24158.0 ps
+     groute             WNS -16.7 ps, TNS -139.2 ps
+     groute_corrected   WNS -43.6 ps, TNS -823.6 ps
+   Worst 100 endpoints on extracted wires, estimate minus extracted (ps)
+     estimate               mean       sd  max abs      WNS   launch  capture     data
+     groute                126.0     31.1    202.9    -16.7    -67.9    -51.1   -161.4
+     groute_corrected      109.5     32.7    177.4    -43.6    -45.4    -27.5   -132.3
+
+The correction of ``rc_estimate.tcl``, fitted on run 18 (52.2 to 21.1 ps
+there), takes only 16.5 ps off on run 24: most of the error is in the data
+wires, whose corrected resistance is 0.79 of the extracted on M2, 0.70 on
+nets of 50 to 150 um and 0.69 on longer ones, while the capacitance is
+within 10%. The estimate needs a new fit on this layout before the repair
+at global route can see what the extraction sees; ``make
+rc-correlation-top`` was not used here, because at a later commit its
+prerequisites rebuild the clock stage (it did, and replaced run 24's
+clock-stage databases in its build folder with those of commit 353e98b; run
+24's figures above come from its logs).
