@@ -194,6 +194,10 @@ TOP_RTL     = $(filter-out $(RTL_DIR)/meq_tile%,$(sort $(wildcard $(RTL_DIR)/*.s
 # global routing overflows across the spine.
 SPINE_HEIGHT ?= 52
 
+# kit.tcl sources rc_estimate.tcl for the top alone, so the top's
+# placement stamp names it, and every later stage follows by the chain of
+# stamps.
+#
 # Target density of the top's global placement. At 0.60 (runs 20 to 23) the
 # adaptation core's cells filled 55% to 67% of its 12.5 um bins after the
 # tree stage, and run 22's detailed route still had 5,159 markers in its
@@ -240,7 +244,7 @@ $(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/scan_swap.tcl,2_3_scan)
 
 $(TOP)/3_place.hash: $(TOP)/2_3_scan.odb FORCE
-	$(call stamp,$@,$(TOP)/2_3_scan.hash $(COMMON) $(SCRIPTS)/scan.tcl $(SCRIPTS)/place_top.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS) $(TOP_PLACE_DENSITY))
+	$(call stamp,$@,$(TOP)/2_3_scan.hash $(COMMON) $(SCRIPTS)/rc_estimate.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place_top.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS) $(TOP_PLACE_DENSITY))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/place_top.tcl,3_place,PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 
