@@ -813,3 +813,11 @@ rc-correlation-top`` was not used here, because at a later commit its
 prerequisites rebuild the clock stage (it did, and replaced run 24's
 clock-stage databases in its build folder with those of commit 353e98b; run
 24's figures above come from its logs).
+
+Run 24's ECO swapped 3,002 cells to SLVT, which left the worst endpoint
+at -140.3 ps (TNS -3,619 ps), added 586 cells for slew and hold, and
+routed 1,120 nets again. Its detailed route took the whole top through a
+first pass again: 4,488 markers after 43 minutes. It was stopped in its
+second pass at the end of the working session, so run 24 has no final
+layout. The next run's ECO should keep its changes few enough for the
+router to stay local, or the route before it must leave the margin.

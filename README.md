@@ -47,8 +47,9 @@ far-east sample input gate, the east SRAM's enable and the tap bank's
 accumulators; on the 100 worst extracted endpoints the global-route
 estimate reads 109.5 ps optimistic even with the wire correction fitted on
 run 18 (`flow/scripts/rc_correlation.tcl`). Its ECO (3,002 cells to SLVT,
-586 cells added) was rerouting when this README was written, so no final
-layout or sign-off run of it exists. Run 25 builds the
+586 cells added) left -140.3 ps and took the whole top through the router
+again (4,488 markers after the first pass); it was stopped in its second
+pass, so no final layout or sign-off run of run 24 exists. Run 25 builds the
 sample gate changes of commit 353e98b by `make` from run 24's placement and
 reads -22.0 ps at global route (TNS -392.4 ps, hold -1.3 ps).
 `runs/top_route.rst` gives the stages that ran and two trials for the
