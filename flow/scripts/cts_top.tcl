@@ -5,7 +5,7 @@
 source [file dirname [info script]]/corners.tcl
 read_corner_views {slow fast}
 load_stage $level_dir/3_place.odb
-set_placement_padding -global -right 1
+set_top_padding $block
 
 # Clock wires are estimated on M5, whose resistance is a third of the
 # platform's default for clock wires.
@@ -891,7 +891,7 @@ foreach net [$block getNets] {
 set_dont_touch $tree_cells
 puts "[llength $tree_cells] clock tree cells kept as built"
 
-repair_design -slew_margin 20 -cap_margin 10
+repair_top_design
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 20 -setup_margin 0
 report_arrivals

@@ -109,7 +109,10 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization, with the top's padding.
+if {$level eq "cooper_meq"} {
+    set_top_padding $block
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -73,3 +73,35 @@ proc free_scan_controls {block} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Top legalization and repair
+# ----------------------------------------------------------------------------
+# Every top cell keeps a free site on its right for pin access, and the tap
+# bank's cells one on each side as well: two thirds of the detailed-route
+# markers of run 24's first passes named a tap bank net, in bins where its
+# cells filled only 38 to 54% of the area. Set before every legalization.
+proc set_top_padding {block} {
+    set_placement_padding -global -right 1
+    set bank_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match u_adapt/u_bank/* [$inst getName]]} {
+            dpl::set_padding_inst $inst 1 1
+            incr bank_cells
+        }
+    }
+    if {$bank_cells == 0} {
+        error "set_top_padding: no cell under u_adapt/u_bank"
+    }
+    puts "set_top_padding: $bank_cells tap bank cells padded on both sides"
+}
+
+# Slew and capacitance repair of the top to 80% and 90% of the limits. The
+# fanout and wire-length bounds split the wide and long spine nets that
+# run 24's detailed route chained pin to pin: their far sinks saw 260 to
+# 400 ps of slew once extracted (BUFx5 drivers of 30 and 50 sinks, and
+# 140 um repeater spans), where the estimate read under 160 ps.
+proc repair_top_design {} {
+    set_max_fanout 16 [current_design]
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 120
+}

@@ -23,7 +23,7 @@ remove_buffers
 # tiles' symbols into its per-lane error terms), and with only the tap bank
 # held there -337.6 ps, against -11.2 ps placed freely (run 19).
 set placement_density $::env(PLACE_DENSITY)
-set_placement_padding -global -right 1
+set_top_padding $block
 global_placement -timing_driven -density $placement_density -pad_right 1
 
 # ----------------------------------------------------------------------------
@@ -200,7 +200,7 @@ buffer_ports
 
 # Slew is repaired to 80% of the limit, because the routed spine nets came
 # out longer than placement estimates them (run 18: 42 pins over 320 ps at SS).
-repair_design -slew_margin 20 -cap_margin 10
+repair_top_design
 repair_timing -setup -skip_last_gasp
 
 # ----------------------------------------------------------------------------

@@ -2,12 +2,16 @@
 # rc_estimate.tcl  Top wire RC correlated with the routed extraction
 # ============================================================================
 
-# Sourced after the platform's setRC.tcl. Factors from rc_correlation.tcl on
-# run 18 (5_1_groute against the OpenRCX extraction of 5_1_route, SS). On
-# its 100 worst extracted endpoints the global-route estimate read 52.2 ps
-# optimistic (sd 17.6 ps) with platform RC and 21.1 ps (sd 18.2 ps) with
-# these values, and the design reads -87.2 ps / -2.40 ns against -78.9 ps /
-# -2.16 ns extracted. The remaining error is scatter, mostly clock skew.
+# Sourced after the platform's setRC.tcl. Vias from rc_correlation.tcl on
+# run 18, wires refitted on run 24 (5_1_groute against the OpenRCX
+# extraction of 5_1_route, SS). On run 24's 100 worst extracted endpoints
+# the global-route estimate read 126.0 ps optimistic with platform RC, 109.5
+# ps with the run 18 fit and 85.3 ps (sd 43.0 ps) with this one, whose path
+# nets sum to 0.99 of the extracted resistance and 0.98 of the capacitance.
+# What is left is not in the per-micron values: the detailed route chains
+# the sinks of a wide net pin to pin, so its far sinks see far more
+# resistance than the estimate's tree gives them. repair_top_design bounds
+# fanout and wire length for that reason.
 
 # ----------------------------------------------------------------------------
 # Vias
@@ -25,18 +29,20 @@ set_layer_rc -via V6 -resistance 1.177e-02
 # ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
-# The extraction gives M2 and M3 less resistance per micron than the
-# platform (29.7 and 31.3 against 46.2 and 36.3 ohm/um). They are raised
-# 15% all the same, because the router chains the pins of a dense net in
-# series where the estimate joins them to the gcell in parallel, and the far
-# sinks of run 18's wide fanout nets saw 20 to 40% more resistance.
-set_layer_rc -layer M2 -resistance 5.3166e-02 -capacitance 1.84542e-01
+# Resistance per micron, raised over the extraction's own values (M2 29.7,
+# M3 31.3 ohm/um) by the run 24 ratios of estimated to extracted resistance
+# of the path nets that run mostly on each layer: 0.79 on M2, 0.70 on M4 and
+# 0.57 on M6, from jogs and their vias where a straight wire meets the rail
+# stacks under the M7 straps, and from pins chained in series.
+set_layer_rc -layer M2 -resistance 6.7521e-02 -capacitance 1.84542e-01
 set_layer_rc -layer M3 -resistance 4.1774e-02 -capacitance 1.53955e-01
+set_layer_rc -layer M4 -resistance 2.9244e-02 -capacitance 1.89434e-01
+set_layer_rc -layer M6 -resistance 2.0996e-02 -capacitance 1.76146e-01
 
 # Placement estimates take the vias above at the pins, and the resistance
-# of set_wire_rc on the wire. Signal resistance is raised 30%, which put the
-# design at -54.2 ps / -1.88 ns and the same endpoints at 48.7 ps
-# optimistic (sd 32.3 ps), from 85.8 ps. The global-route estimate reads
-# the layers and never set_wire_rc, for clock nets too.
-set_wire_rc -signal -resistance 4.20096e-02 -capacitance 1.73323e-01
+# of set_wire_rc on the wire, which is raised by half over the run 18 value
+# for the same reasons (placement read 0.73 of the extracted resistance on
+# run 24's path nets). The global-route estimate reads the layers and never
+# set_wire_rc, for clock nets too.
+set_wire_rc -signal -resistance 6.3014e-02 -capacitance 1.73323e-01
 set_wire_rc -clock  -layer M5

@@ -10,7 +10,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/layers.tcl
 read_corner_views {slow fast}
 load_stage $level_dir/4_cts.odb
-set_placement_padding -global -right 1
+set_top_padding $block
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -51,7 +51,7 @@ report_tns
 # each round repairs on the global-route parasitics without incremental
 # routing and then routes the whole top again, which takes under a minute.
 foreach round {1 2} {
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_top_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 15 -setup_margin 0
     detailed_placement
