@@ -22,18 +22,6 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Scan-out buffer names
-# ----------------------------------------------------------------------------
-# A name that holds brackets and a dot (scan_out[0].scan_buffer) comes back
-# from a SPEF escaped, no longer matches its instance, and leaves its nets
-# without parasitics. These buffers are renamed before the final views.
-foreach inst [$block getInsts] {
-    if {[regexp {^scan_out\[(\d+)\]\.scan_buffer$} [$inst getName] -> chain]} {
-        $inst rename scan_out_buffer_$chain
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 write_db  $level_dir/6_final.odb

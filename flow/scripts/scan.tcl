@@ -106,7 +106,10 @@ proc scan_link {flops head_net tail_port buffer_master} {
     set block [ord::get_db_block]
     set previous [scan_thread $flops $head_net]
     set tail_net [scan_free_output $tail_port]
-    set buffer [odb::dbInst_create $block $buffer_master ${tail_port}.scan_buffer]
+    # A name with brackets comes back from a SPEF escaped and then matches
+    # no instance, so the buffer takes the chain number alone.
+    regsub -all {[^0-9]} $tail_port {} chain
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $tail_net
     lassign [[lindex $flops end] getLocation] x y
