@@ -597,6 +597,62 @@ proc balance_target {} {
     }
     return $target
 }
+# ----------------------------------------------------------------------------
+# Balance of the tile columns
+# ----------------------------------------------------------------------------
+# Each half's buffer stands at its middle column, so the middle columns'
+# tiles were clocked first: run 25's tile clock pins spread over 36.6 ps at
+# SS (374.2 ps in the middle of the west half, 410.8 ps at the east end),
+# against the specification's 12 ps. An early column gets a delay cell
+# beside its column buffer, one a round, until every column lies within
+# half a cell of the latest.
+proc column_arrivals {} {
+    global block
+    # Arrivals are read off the search, which a slack query brings up to date.
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_column_(\d+)$} [$inst getName] -> column]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "meq_tile"} {
+                lappend pins [pin_arrival [iterm_name $iterm] slow]
+            }
+        }
+        if {[llength $pins] != 2} {
+            error "cts_top.tcl: column $column drives [llength $pins] tile clock pins"
+        }
+        dict set arrivals $column [expr {([lindex $pins 0] + [lindex $pins 1]) / 2}]
+    }
+    return $arrivals
+}
+
+proc balance_tile_columns {} {
+    global delay_master balance_step
+    for {set round 0} {$round < 4} {incr round} {
+        set arrivals [column_arrivals]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set early {}
+        dict for {column arrival} $arrivals {
+            if {$latest - $arrival > $balance_step / 2} {
+                lappend early $column
+            }
+        }
+        puts [format "tile columns %d: %s ps at SS, %d early" $round \
+            [join [lmap {column arrival} $arrivals {format %.1f $arrival}] " "] [llength $early]]
+        if {[llength $early] == 0} {
+            return
+        }
+        foreach column $early {
+            delay_loads [get_pins clock_column_$column/A] 1 $delay_master clock_column_delay_$column 1
+        }
+        estimate_parasitics -placement
+    }
+}
+balance_tile_columns
+
 for {set pass 0} {$pass < 2} {incr pass} {
     set target [balance_target]
     puts [format "balance pass %d: target %.1f ps at SS" $pass $target]
