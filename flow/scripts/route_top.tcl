@@ -50,9 +50,16 @@ report_tns
 # GRT-0229 (an edge usage of 65,535, a counter underflow in the router), so
 # each round repairs on the global-route parasitics without incremental
 # routing and then routes the whole top again, which takes under a minute.
-foreach round {1 2} {
+#
+# Setup repair removes no buffer here: its estimate of a merged net has no
+# route behind it, so run 26's two rounds removed 166 and 104 buffers, read
+# -68.1 and -99.3 ps, and came back from the reroute at -585.5 and -183.0 ps
+# on the unbuffered nets they left (a BUFx6f driving 190 um of tap
+# broadcast to the east tiles). A third round repairs what the second
+# round's route moved.
+foreach round {1 2 3} {
     repair_top_design
-    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin 15 -setup_margin 0
     detailed_placement
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report
