@@ -177,6 +177,151 @@ foreach half {west east} members [list [lrange $column_x 0 2] [lrange $column_x 
 }
 
 # ----------------------------------------------------------------------------
+# Sample input gate copies
+# ----------------------------------------------------------------------------
+# A sample input gate's check takes the gate's early clock, and the tree
+# behind one gate took 110 to 130 ps to its 96 registers over 136 um. Each
+# sample gate is split into copies, each ahead of a third of its registers
+# in order along the spine and placed among them, so that with a shorter
+# tree behind it the gate is clocked later for the same register arrival.
+# On run 26's placement the far-east gate's check after this stage went
+# from -98.4 to -29.3 ps, and the stage's hold buffers from 6,050 to 4,082.
+set sample_gate_copies 3
+proc split_gate {name copies} {
+    global block
+    set gate [$block findInst $name]
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [lindex [pin_location $iterm] 0] $iterm]
+        }
+    }
+    set loads [lsort -real -index 0 $loads]
+    set size [expr {int(ceil([llength $loads] / double($copies)))}]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+        set group [lrange $loads [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+        if {[llength $group] == 0} {
+            break
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            lassign [pin_location [lindex $load 1]] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set x [expr {round($x / [llength $group] / 54) * 54}]
+        set y [expr {round($y / [llength $group] / 270) * 270}]
+        set copy_gate $gate
+        if {$copy > 0} {
+            set copy_gate [odb::dbInst_create $block [$gate getMaster] ${name}_copy$copy]
+            foreach pin {CLK ENA SE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy_gate findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block ${name}_copy${copy}_clock]
+            $net setSigType CLOCK
+            [$copy_gate findITerm GCLK] connect $net
+            foreach load $group {
+                [lindex $load 1] disconnect
+                [lindex $load 1] connect $net
+            }
+        }
+        $copy_gate setLocation $x $y
+        $copy_gate setPlacementStatus PLACED
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers on the clk_core port paths (samples, symbols and core scan
+# chains), found through the combinational cells between them and the
+# ports. The register port and chain 16 belong to clk_cfg.
+proc port_registers {} {
+    global block
+    set ::port_gates {}
+    set found {}
+    set visited {}
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || ![regexp {^(smp_|sym_|scan_in|scan_out)} $name] ||
+            [regexp {\[16\]$} $name]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
+    }
+    while {[llength $forward]} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        if {[dict exists $visited f$net]} {
+            continue
+        }
+        dict set visited f$net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set found [$inst getName] 1
+            } elseif {[string match ICG* $master]} {
+                if {[[$iterm getMTerm] getName] eq "ENA"} {
+                    dict set ::port_gates [$inst getName] 1
+                }
+            } elseif {![$inst isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend forward [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    while {[llength $backward]} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        if {[dict exists $visited b$net]} {
+            continue
+        }
+        dict set visited b$net 1
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            dict set found [$inst getName] 1
+        } elseif {![$inst isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend backward [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_registers [port_registers]
+foreach name [dict keys $port_gates] {
+    split_gate $name $sample_gate_copies
+}
+set port_registers [port_registers]
+puts "[dict size $port_registers] registers on port paths"
+puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $port_gates]"
+
+# ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
 # The builder makes the register tree from a root at the spine's centre, and
@@ -302,89 +447,6 @@ proc tile_register_arrival {corner tile_delay} {
     }
     return [expr {$sum / $count}]
 }
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-# Registers on the clk_core port paths (samples, symbols and core scan
-# chains), found through the combinational cells between them and the
-# ports. The register port and chain 16 belong to clk_cfg.
-proc port_registers {} {
-    global block
-    set ::port_gates {}
-    set found {}
-    set visited {}
-    set forward {}
-    set backward {}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        set name [$bterm getName]
-        if {$net eq "NULL" || ![regexp {^(smp_|sym_|scan_in|scan_out)} $name] ||
-            [regexp {\[16\]$} $name]} {
-            continue
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            lappend forward $net
-        } else {
-            lappend backward $net
-        }
-    }
-    while {[llength $forward]} {
-        set net [lindex $forward end]
-        set forward [lrange $forward 0 end-1]
-        if {[dict exists $visited f$net]} {
-            continue
-        }
-        dict set visited f$net 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                dict set found [$inst getName] 1
-            } elseif {[string match ICG* $master]} {
-                if {[[$iterm getMTerm] getName] eq "ENA"} {
-                    dict set ::port_gates [$inst getName] 1
-                }
-            } elseif {![$inst isBlock]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend forward [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    while {[llength $backward]} {
-        set net [lindex $backward end]
-        set backward [lrange $backward 0 end-1]
-        if {[dict exists $visited b$net]} {
-            continue
-        }
-        dict set visited b$net 1
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            dict set found [$inst getName] 1
-        } elseif {![$inst isBlock]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    lappend backward [$input getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-set port_registers [port_registers]
-puts "[dict size $port_registers] registers on port paths"
-puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $port_gates]"
 
 # ----------------------------------------------------------------------------
 # Fast trees behind the sample input gates
