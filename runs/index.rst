@@ -42,6 +42,9 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 23    cooper_meq  global route  -34.7        -834.0       -7.0        0         not run   not run     ``top_route.rst``
 24    cooper_meq  global route  -43.6        -827.4       +1.8        0         0         not run     ``top_route.rst``
 25    cooper_meq  global route  -22.0        -392.4       -1.3        0         not run   not run     ``top_route.rst``
+26    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+26    cooper_meq  global route  -183.0       -11,037.8    -37.4       0         not run   not run     ``top_route.rst``
+27    cooper_meq  global route  -175.4       -17,228.5    -28.3       0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -95,6 +98,14 @@ two rounds; its DRC column is its detailed route's markers after the
 ninth and last pass. Run 25 is
 the top by make at commit 353e98b with NUM_CORES=8, from run 24's
 placement (unchanged in content), after two rounds.
+Run 26 is a new build by make in an empty build folder with NUM_CORES=12:
+the tile, whose whole sign-off run ends SIGNOFF PASS with the figures of
+run 22 to the last digit (its layout does not change with the thread
+count), and the top at commit 8121466 to global route after two rounds.
+Run 27 is a trial by hand-run stages on run 26's placement: the clock
+stage of commit e8432b2 at 3 threads and the global route of commit
+c79ada1 at 12 threads, after three rounds. Neither top was routed in
+detail to the end; section 14 of ``top_route.rst`` gives the figures.
 
 2. Pictures
 ===========

@@ -821,3 +821,76 @@ first pass again: 4,488 markers after 43 minutes. It was stopped in its
 second pass at the end of the working session, so run 24 has no final
 layout. The next run's ECO should keep its changes few enough for the
 router to stay local, or the route before it must leave the margin.
+
+14. Wire estimate, tile columns and sample gate copies (runs 26 and 27)
+======================================================================
+
+Run 24's extracted worst paths ran through wide and long nets: BUFx5
+drivers of 30 and 50 sinks and 140 um repeater spans, whose far sinks read
+260 to 400 ps of slew once routed, where the estimate read under 160 ps.
+Over all 48,108 signal nets of run 24, the run 18 wire fit gave 0.905 of the
+extracted resistance (0.820 on nets mostly on M4, 0.663 on M6), from jogs
+and their vias where a straight wire meets the rail stacks under the M7
+straps. ``rc_estimate.tcl`` was refitted (commit 66a7cce): 1.052 of the
+extracted resistance over all signal nets (1.016 on M4, 0.893 on M6, 1.103
+on M2) and 1.243 on clock nets (1.108 before), capacitance unchanged (1.02).
+On run 24's 100 worst extracted endpoints it reads 85.3 ps optimistic (sd
+43.0 ps), against 109.5 ps with the run 18 fit. The top's slew repair now
+bounds fanout at 16 and wire length at 120 um, and the tap bank's cells get
+a free site on both sides.
+
+Run 26 (make, NUM_CORES=12, empty build folder) rebuilt the tile, whose
+layout and sign-off figures equal run 22's, and the top to global route:
+
+==========================================  ===============================
+Figure (SS)                                 Run 26
+==========================================  ===============================
+Setup after placement (new estimate)        -60.2 ps (TNS -4,224.4)
+Tile clock pins after the column balance    393.4 to 403.1 ps (spread 9.7)
+Port registers about the mean, SS / FF      -16.8..+24.7 / -11.6..+28.4 ps
+Setup / hold after the tree and repair      -98.4 / +17.2 ps (6,050 hold
+                                            buffers)
+Global route before repair                  -133.4 ps, hold -85.6 ps
+After round 1 (repair read -68.1 ps)        -585.5 ps (TNS -12,386)
+After round 2 (repair read -99.3 ps)        -183.0 ps (TNS -11,037.8,
+                                            hold -37.4)
+==========================================  ===============================
+
+The new tile column balance (commit 8121466) took the tile clock pins from
+351.1 to 394.1 ps to within 9.7 ps. After the tree the worst checks were
+the sample input gates' (-98.4 ps at the far-east gate). At global route
+the setup repair removed 166 and 104 buffers on estimates of merged nets
+that had no route yet, and the reroute after each round exposed the long
+nets it left: the worst path after round 2 is a tap broadcast into lane
+10, whose BUFx6f drives five loads over 190 um (one 392 ps stage). The
+repair keeps its buffers from commit c79ada1 and runs three rounds.
+
+Each sample input gate drove 96 registers over 136 um through 110 to 130
+ps of tree, so its check took an early gate clock. Commit e8432b2 splits
+each of the six gates into three copies among their registers before the
+tree is built. Run 27 repeats run 26's placement with that clock stage
+(3 threads) and the global route of c79ada1 (12 threads):
+
+==========================================  ===============================
+Figure (SS)                                 Run 27
+==========================================  ===============================
+Setup / hold after the tree and repair      -33.2 / +16.0 ps (4,082 hold
+                                            buffers); far-east gate -29.3
+Global route before repair                  -105.6 ps, hold -88.3 ps
+Round 1: repair, after the reroute          -42.3 ps, -111.4 ps
+Round 2: repair, after the reroute          -44.7 ps, -88.3 ps
+Round 3: repair, after the reroute          -86.9 ps, -175.4 ps
+                                            (TNS -17,228.5, hold -28.3)
+Overflow                                    0
+==========================================  ===============================
+
+After round 3 the far-east gate's check is no longer among the five
+worst endpoints at SS, where it led every run since run 21. The repair loop does not converge: every round repairs on
+the last route, and the whole top is then routed again, which moves the
+worst slack by 50 to 130 ps (runs 26 and 27). After round 3 the worst
+paths are the error magnitude registers of the adaptation core (-175.4
+ps). The hold misses of -85 to -88 ps before repair come with the new fit's
+clock resistance, which reads 1.24 of the extracted on run 24. Run 27's
+detailed route was started with its passes bounded to measure the route's
+first-pass markers and the extraction against this estimate; it had not
+ended when this record was written.

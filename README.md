@@ -52,8 +52,19 @@ again (4,488 markers after the first pass); it was stopped in its second
 pass, so no final layout or sign-off run of run 24 exists. Run 25 builds the
 sample gate changes of commit 353e98b by `make` from run 24's placement and
 reads -22.0 ps at global route (TNS -392.4 ps, hold -1.3 ps).
-`runs/top_route.rst` gives the stages that ran and two trials for the
-sample input gate. The RTL is
+Run 26, a new build by `make` with NUM_CORES=12 in an empty build folder,
+rebuilt the tile (sign-off PASS again, figures equal to run 22's) and took
+the top to global route with the refitted wire estimate, the tile column
+balance and the bounded slew repair (commits 66a7cce to 8121466): -183.0 ps
+after two rounds, from long nets that the setup repair's buffer removal
+left. Run 27, a hand-run trial on run 26's placement with the sample gate
+copies of commit e8432b2 and the repair of commit c79ada1, reads -33.2 ps
+after the clock stage and -175.4 ps after three global-route rounds (TNS
+-17,228.5 ps, hold -28.3 ps), led by the error magnitude registers: the
+repair loop does not yet converge, since each round's reroute moves the
+worst slack by 50 to 130 ps. No top of runs 26 and 27 was routed in detail
+to the end. `runs/top_route.rst` gives the stages that ran and the trials
+(sections 13 and 14). The RTL is
 frozen at commit dcd4ea2. The table below gives the targets of the
 specification against what has been measured, with the run that measured
 each figure (`runs/index.rst`).
