@@ -62,8 +62,13 @@ copies of commit e8432b2 and the repair of commit c79ada1, reads -33.2 ps
 after the clock stage and -175.4 ps after three global-route rounds (TNS
 -17,228.5 ps, hold -28.3 ps), led by the error magnitude registers: the
 repair loop does not yet converge, since each round's reroute moves the
-worst slack by 50 to 130 ps. No top of runs 26 and 27 was routed in detail
-to the end. `runs/top_route.rst` gives the stages that ran and the trials
+worst slack by 50 to 130 ps. Run 27's detailed route, bounded at two
+passes (4,982 markers left), extracts at -155.3 ps (TNS -16,528.9 ps), and
+on its 100 worst endpoints the global-route estimate now reads 11.8 ps
+optimistic (sd 27.6 ps), against 109.5 ps on run 24: the estimate follows
+the extraction, and the worst paths are the symbol outputs of the end
+tiles into the adaptation core's error terms. No top of runs 26 and 27 was
+routed in detail to the end. `runs/top_route.rst` gives the stages that ran and the trials
 (sections 13 and 14). The RTL is
 frozen at commit dcd4ea2. The table below gives the targets of the
 specification against what has been measured, with the run that measured
