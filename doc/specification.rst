@@ -476,7 +476,11 @@ the tiles only.
 Tiles route M1 to M6 and the top M1 to M7. M8 and M9 carry power only. A
 tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are
 its M6 straps. The top adds M7 straps that cross the tile M6 pins, and an M8
-and M9 mesh over the whole die.
+and M9 mesh over the whole die: straps of 1.6 um, one of each net every
+5.4 um on both layers. At 10.8 um the mesh dropped 2.62% on VDD at full
+load (run 32's routed top, at the east end of the spine, 45 um from the
+last column of VDD bumps); redrawn at 5.4 um the same layout read 1.84%
+(Runs, run 32).
 
 The package bump map is not given. Drop analysis assumes VDD and VSS bumps each
 on a 50 um grid, offset by half a pitch, each modelled as source points on the

@@ -327,13 +327,99 @@ puts "[dict size $port_gates] clock gates enabled from input ports: [dict keys $
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
-# The builder makes the register tree from a root at the spine's centre, and
-# a tree behind each clock gate. With the nets named, it leaves the trunk
-# as built and does not balance the gated branches against each other, so
-# they are balanced below.
-set register_net [clock_buffer clock_registers $trunk_master [expr {$centre_x - 1.0}] $spine_middle $centre_net]
+# From the spine's centre an H-tree on the spine's middle line carries the
+# clock to eight taps, and each register, clock gate and SRAM takes the tap
+# of its eighth of the spine. The builder then makes a tree under each tap
+# and one behind each clock gate. With the nets named, it leaves the H-tree
+# as built and does not balance the taps or the gated branches against each
+# other, so they are balanced below.
+#
+# Run 32 gave the builder one root at the centre for all of them. It put
+# the registers on one tree and the clock gates and SRAMs, which it counts
+# as macros, on another of a single level: ten leaf buffers on one
+# 148 um net, each leading three or four gates up to 189 um apart over M6
+# wire of minimum width. On the routed wires one such branch took 56.9 ps
+# to its leaf buffer, 21 ps more than the global-route estimate, and the
+# register file's capture gate was clocked 80 ps after its read gate,
+# where the tree stage had them level: the read register missed setup by
+# 113.0 ps at SS. The H-tree's nets are point to point or symmetric, none
+# longer than a quarter of the spine, and a tap's tree spans an eighth.
+#
+# The H-tree starts at the centre with one repeater each way, halfway to
+# the half's middle, in place of a register root of its own: a root stage
+# ahead of the H-tree took the mean register arrival from 622 to 684 ps at
+# SS on run 32's placement.
+#
+# The builder moves each clock gate to the middle of the box of its gated
+# clock's pins, and clones a driver whose loads lie far apart. In a trial of
+# this tree on run 32's placement it moved the symbol output gate from the
+# spine's centre 121 um east, after the gate had taken the tap nearest its
+# old place, and then fed it by a clone of that tap through 184 um of
+# repeated wire. So the gates are moved here first, and take the tap
+# nearest their new place.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [pin_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation [expr {round($x / 54.0) * 54}] [expr {round($y / 270.0) * 270}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+set sink_x {}
 foreach iterm [concat $register_pins $sram_pins] {
-    $iterm connect $register_net
+    lappend sink_x [expr {[lindex [pin_location $iterm] 0] / 1000.0}]
+}
+set reach [expr {max($centre_x - [tcl::mathfunc::min {*}$sink_x], [tcl::mathfunc::max {*}$sink_x] - $centre_x)}]
+set tap_x   {}
+set tap_net {}
+foreach side {west east} sign {-1 1} {
+    set repeater_net [clock_buffer clock_registers_${side}_0 $trunk_master \
+        [expr {$centre_x + $sign * $reach / 4}] $spine_middle $centre_net]
+    set half_net [clock_buffer clock_registers_${side}_1 $trunk_master \
+        [expr {$centre_x + $sign * $reach / 2}] $spine_middle $repeater_net]
+    foreach quarter {1 3} {
+        set quarter_x [expr {$centre_x + $sign * $quarter * $reach / 4}]
+        set quarter_net [clock_buffer clock_registers_${side}_2_$quarter $trunk_master \
+            $quarter_x $spine_middle $half_net]
+        foreach offset {-1 1} {
+            set x [expr {$quarter_x + $offset * $reach / 8}]
+            lappend tap_x $x
+            lappend tap_net [clock_buffer clock_registers_tap_[llength $tap_x] $trunk_master \
+                $x $spine_middle $quarter_net]
+        }
+    }
+}
+foreach iterm [concat $register_pins $sram_pins] {
+    set x [expr {[lindex [pin_location $iterm] 0] / 1000.0}]
+    set nearest 0
+    for {set tap 1} {$tap < [llength $tap_x]} {incr tap} {
+        if {abs([lindex $tap_x $tap] - $x) < abs([lindex $tap_x $nearest] - $x)} {
+            set nearest $tap
+        }
+    }
+    $iterm connect [lindex $tap_net $nearest]
+}
+foreach net $tap_net x $tap_x {
+    puts [format "register tree tap at x %.1f um: %d clock pins" $x [expr {[llength [$net getITerms]] - 1}]]
 }
 
 # Every clock pin must be on a net before the builder runs: the gate copies
@@ -352,7 +438,7 @@ if {[llength $open_clocks] > 0} {
     error "cts_top.tcl: [llength $open_clocks] clock pins on no net: [lrange $open_clocks 0 9]"
 }
 
-set tree_nets [list [$register_net getName]]
+set tree_nets [lmap net $tap_net {$net getName}]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -651,7 +737,8 @@ proc balance_roots {} {
             break
         }
         if {$gap > 0} {
-            delay_loads [get_pins clock_registers/A] 1 $delay_master clock_register_delay
+            delay_loads [get_pins {clock_registers_west_0/A clock_registers_east_0/A}] 1 \
+                $delay_master clock_register_delay
         } else {
             delay_loads [get_pins clock_tiles/A] 1 $delay_master clock_tile_delay
         }
@@ -880,15 +967,84 @@ read_constraints
 # every other group to the late ones instead (run 22's second tree) moved
 # those registers along with the mean, and took the mean from 584 to 680 ps.
 set split_count 0
+
+# The clock gate that a register follows, or an empty string.
+proc register_gate {inst} {
+    set trace [$inst findITerm CLK]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$trace getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set driver_inst [$driver getInst]
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            return $driver_inst
+        }
+        set trace [$driver_inst findITerm A]
+        if {$trace eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Takes out the delay cell that drives a clock gate's clock pin, if it is
+# one of this script's, and returns 1 if it did.
+proc remove_gate_delay {gate} {
+    global block
+    set clock_pin [$gate findITerm CLK]
+    set delayed [$clock_pin getNet]
+    set driver [net_driver $delayed]
+    if {$driver eq ""} {
+        return 0
+    }
+    set delay [$driver getInst]
+    if {![regexp {(^|/)clock_balance[0-9]*$} [$delay getName]] || [llength [$delayed getITerms]] != 2} {
+        return 0
+    }
+    set source [[$delay findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    return 1
+}
+
 proc split_late {names} {
     global block split_count
+    # A late register behind a sample input gate, whose delay cells stand
+    # ahead of it, moves its whole group by one delay cell less. Run 32's
+    # tree had them within the window; with the register H-tree their groups
+    # came 25 to 27 ps after the mean at SS, and a clock buffer of their own
+    # from the gate's tree made them later each round, to 44 ps.
+    set split 0
+    set unpadded {}
+    set rest {}
+    foreach name $names {
+        set gate [register_gate [$block findInst $name]]
+        if {$gate ne "" && [dict exists $unpadded [$gate getName]]} {
+            incr split
+            continue
+        }
+        if {$gate ne "" && [remove_gate_delay $gate]} {
+            dict set unpadded [$gate getName] 1
+            puts "port window: one delay cell ahead of [$gate getName] taken out"
+            incr split
+            continue
+        }
+        lappend rest $name
+    }
+    set names $rest
     set by_leaf {}
     foreach name $names {
         set clock_pin [[$block findInst $name] findITerm CLK]
         lassign [pin_location $clock_pin] px py
         dict lappend by_leaf [list [[$clock_pin getNet] getName] [expr {$px / 20000}] [expr {$py / 20000}]] $clock_pin
     }
-    set split 0
     dict for {key clock_pins} $by_leaf {
         set leaf_name [lindex $key 0]
         set driver [net_driver [$block findNet $leaf_name]]
@@ -1028,8 +1184,13 @@ foreach net [$block getNets] {
         lappend tree_cells [get_cells [[$driver getInst] getName]]
     }
 }
+# global_connect skips a cell that is kept as built (ODB-0383), and run 32's
+# routed top had 1,116 tree cells on no supply net, which stopped the drop
+# analysis. They are joined to the supplies first.
+global_connect
 set_dont_touch $tree_cells
 puts "[llength $tree_cells] clock tree cells kept as built"
+estimate_parasitics -placement
 
 repair_top_design
 repair_timing -setup -setup_margin 20 -skip_last_gasp

@@ -132,13 +132,8 @@ global_connect
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
+proc add_cell_nets {inst touched_name} {
+    upvar 1 $touched_name touched
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -146,7 +141,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco.tcl: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    add_cell_nets $inst touched
+    incr changed
+}
+puts "eco.tcl: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, $changed new,\
+      moved or resized, [dict size $touched] nets to route again"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -158,7 +166,42 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route_level $report_dir/5_2_eco_drc.rpt
+# Should the router still find a pin without an access point, the nets of
+# that cell lose their wires as well and the route is run again, at most
+# three times; any other error ends the stage. The incremental global route
+# is given its report file: without one, run 32's retry stopped with
+# ODB-0269 on a file named after the catch's own script.
+for {set attempt 1} {1} {incr attempt} {
+    # The error's own message is only its number; the pin is read from the
+    # router's log.
+    utl::teeStringBegin
+    set failed [catch {detailed_route_level $report_dir/5_2_eco_drc.rpt} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> blocked]} {
+        error "eco.tcl: detailed route failed: $message"
+    }
+    set inst [$block findInst $blocked]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $blocked]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco.tcl: detailed route failed on $blocked, which is not a cell: $message"
+    }
+    puts "eco.tcl: attempt $attempt stopped at a pin of $blocked; its nets are routed again"
+    set again {}
+    add_cell_nets $inst again
+    global_route -start_incremental
+    dict for {name net} $again {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+}
 
 report_state "after the ECO"
 foreach corner {slow fast} {

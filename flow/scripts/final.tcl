@@ -19,7 +19,27 @@ foreach flavour {L R SL} {
 }
 filler_placement $fill_cells
 check_placement -verbose
+
+# Every cell's supply pins join VDD and VSS. Cells kept as built through the
+# repairs are released first, since global_connect skips them (ODB-0383:
+# run 32's top had 1,116 clock tree cells on no supply net), and a supply
+# pin still on no net stops the stage.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 global_connect
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $unpowered] > 0} {
+    error "final.tcl: [llength $unpowered] supply pins on no net, among them [lrange $unpowered 0 4]"
+}
+puts "final.tcl: every supply pin is on a net"
 
 # ----------------------------------------------------------------------------
 # Final database

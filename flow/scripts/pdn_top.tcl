@@ -21,13 +21,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that the bumps feed, at a pitch that puts a strap of each net under every
 # 16 um bump pad, and the M9 straps are the supply pins. The M7 offset,
 # pitch and pair width must match the pin keep-outs of floorplan_top.tcl.
+#
+# M8 and M9 carry a strap of each net every 5.4 um. At 10.8 um, run 32's
+# routed top (194.8 mW at full load over the vector lines, each tile at
+# 12.2 mW) dropped 2.62% on VDD against the 2.3% limit, at the east end of
+# the spine, 45 um from the last column of VDD bumps; with both meshes at
+# 5.4 um the same layout read 1.84% on VDD and 1.36% on VSS (sign-off's
+# power and ir checks, on run 32's grid redrawn). M8 and M9 carry no
+# signals, and 1.6 um straps 1.0 um apart keep within the kit's 2 um width
+# and 1 um wide-metal spacing rules.
 define_pdn_grid -name die -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid die -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid die -layer M8 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 3.6
-add_pdn_stripe -grid die -layer M9 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 6.3
+add_pdn_stripe -grid die -layer M8 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 3.6
+add_pdn_stripe -grid die -layer M9 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 0.9
 
 # V6 and V8 arrays get a wider cut pitch than pdngen's own, which breaks the
 # cut spacing rules of the kit. The rail stacks carry V6 arrays too.
