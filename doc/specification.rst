@@ -62,9 +62,18 @@ line to its centre, where it splits in two:
   buffers of its half (BUFx8), each of which drives the clock pins of the
   two tiles of its column. Every tile pin is at the same depth, and each
   tile continues with its own tree (about 200 ps at SS).
-- The register root, from which the tree builder makes one tree to the
-  top's clock gates, the free flops and both SRAMs, and a tree behind each
-  clock gate.
+- The register tree, an H-tree on the spine's middle line from the centre
+  to eight taps an eighth of the spine apart: a BUFx12 repeater each way
+  at a quarter of the reach, the half's buffer at half the reach, two
+  quarter buffers and, from each, two tap buffers. Every net of it is
+  point to point or symmetric, and every tap is at the same depth. Each of
+  the top's clock gates, free flops and both SRAMs takes the tap nearest
+  its clock pin, the gates after they are moved to the middle of their
+  registers, and the tree builder makes a tree under each tap and one
+  behind each clock gate. The single tree of the builder that this
+  replaces put the gates and SRAMs on one level of leaf nets up to 189 um
+  wide (run 32), whose routed wires clocked the register file's capture
+  gate 80 ps after its read gate.
 
 The two halves are balanced at their roots, so that the tiles' registers
 and the top's registers have one mean arrival. Each gated group is brought
@@ -75,7 +84,8 @@ comes late enough for the gating check. Ungated registers are padded leaf by
 leaf. The port register groups (samples, symbols, core scan ports) are kept
 within 25 ps of the mean at SS: early registers take delay cells on their
 own clock pin, and late ones skip a delay cell or take a clock buffer of
-their own from the level above. Clock wires are estimated on M5 and routed
+their own from the level above; a late group behind a sample input gate
+loses one of the delay cells ahead of its gate. Clock wires are estimated on M5 and routed
 on M4 to M7. The script is ``flow/scripts/cts_top.tcl``.
 
 The clock budget and the figures of the final layout are given in the

@@ -171,6 +171,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 # three times; any other error ends the stage. The incremental global route
 # is given its report file: without one, run 32's retry stopped with
 # ODB-0269 on a file named after the catch's own script.
+# The database before the route is kept, so that a route can be studied or
+# started again without the repair.
+write_db $level_dir/5_2_eco_placed.odb
 for {set attempt 1} {1} {incr attempt} {
     # The error's own message is only its number; the pin is read from the
     # router's log.

@@ -74,9 +74,9 @@ run that measured each figure (`runs/index.rst`).
 | Channels between tiles | at most 12 um | 5.13 um | run 5 |
 | SLVT share | at most 32% of cells | tile 0.6%; top 10.2% (run 16) and 4.2% (run 18, 2,269 of 54,124 cells), after their threshold-voltage ECOs, `make check-cells-tile check-cells-top` | runs 8, 16 and 18 |
 | Flops behind clock gates | at least 92% | tile 99.8%; top 96.1% (run 16) and 96.3% (run 18, 3,305 of 3,432) | runs 8, 16 and 18 |
-| Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.354% VSS (2.48 mV), 0.321% VDD at 12.197 mW (run 32); top 1.46% VDD, 1.11% VSS (run 18) with the tiles at their whole-run power, **not yet measured at full-load power** | runs 18 and 32 |
-| Idle power | at most 15% of full load | tile 1.7% (0.213 of 12.197 mW at TT over the vector lines, `make power-share-tile`); top not yet measured over the vector lines (run 16, whole runs: 36.5%) | runs 16 and 32 |
-| Half-load power | at most 55% of full load | tile 38.9% (4.740 mW); top not yet measured over the vector lines (run 16, whole runs: 71.4%) | runs 16 and 32 |
+| Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.354% VSS (2.48 mV), 0.321% VDD at 12.197 mW (run 32); top at full load (194.8 mW), run 32's route: **2.62% VDD** (limit 2.3%), 2.04% VSS with the M8/M9 mesh at 10.8 um; 1.84% VDD, 1.36% VSS with the mesh redrawn at 5.4 um as commit 8aa636b builds it (own power and ir runs of `signoff`, not yet on a final top of that grid) | runs 32 and 34 |
+| Idle power | at most 15% of full load | tile 1.7% (0.213 of 12.197 mW at TT over the vector lines, `make power-share-tile`); top's own cells 11.4% (4.44 of 39.09 mW, run 32's route before the ECO, sign-off's power check); whole block 3.8% (estimate, tiles at their own shares) | run 32 |
+| Half-load power | at most 55% of full load | tile 38.9% (4.740 mW); top's own cells **58.1%** (22.69 of 39.09 mW, run 32's route before the ECO); whole block 42.9% (estimate, tiles at their own shares) | run 32 |
 | Samples in to symbols out | at most 10 cycles | 6 cycles | bench, run workload |
 | Error to changed tap | at most 8 cycles | 7 cycles | bench, run update_delay |
 | Throughput | 12 symbols per cycle | 12 | bench, run workload |
