@@ -51,6 +51,9 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 31    cooper_meq  global route  -3.4         -7.4         +15.0       0         not run   not run     ``top_route.rst``
 32    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 32    cooper_meq  extraction    -113.0       -9,218.9     -32.2       0         0         not run     ``top_route.rst``
+33    cooper_meq  global route  -21.2        -265.2       +5.8        0         not run   not run     ``top_route.rst``
+34    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+34    cooper_meq  global route  -24.4        -122.4       +4.3        0         not run   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -131,6 +134,14 @@ sign-off is the first with power over the vector lines (commit 3bd02fb,
 section 17 of ``top_route.rst``); its top repeats run 31 at global route
 (-3.4 ps), and its row gives the routed top's extracted wires before the
 ECO (section 18).
+Run 33 is a trial by hand-run stages (4 threads) of commit 8aa636b's clock
+stage and global route on run 32's placement: the register tree as an
+H-tree to eight spine taps (section 19). Run 34 is make at commit 8aa636b
+in an empty build folder, the tile with NUM_CORES=10 and the top with
+NUM_CORES=12; its tile's layout, views and sign-off figures equal run 32's,
+and its top's placement equals run 32's, so its clock stage is run 33's
+(the same figures after repair); its global route, at 12 threads, ends
+3.2 ps apart from run 33's, led by the east SRAM's write data.
 
 2. Pictures
 ===========

@@ -25,42 +25,45 @@ the rows and the snapshot SRAMs at its ends.
 ## Status
 
 The design is **not signed off**. The lane tile is signed off: its whole
-`signoff` run ends **SIGNOFF PASS** on the layout of run 32, built by `make`
-in an empty build folder at commit 6d0309c with NUM_CORES=10 (27 checks,
-setup +7.5 ps at SS, hold +11.5 ps at FF, the layout of runs 22 and 29), and
+`signoff` run ends **SIGNOFF PASS** on the layout of runs 32 and 34, built
+by `make` in an empty build folder at commits 6d0309c and 8aa636b with
+NUM_CORES=10 (27 checks, setup +7.5 ps at SS, hold +11.5 ps at FF, the layout of runs 22 and 29), and
 its own checks pass on it (floorplan, SLVT share, gated flops, scan shift,
 four-state simulation, clock gating, power shares), each with its
 damaged-input twin. The top's last whole `signoff` run is run 18 (commit
 55e6753), which ends **SIGNOFF FAIL** on slack with equiv, rtl, clocks and
 electrical open.
 
-Power is now taken over the bench runs' vector lines alone (commit
-3bd02fb). Reset, setup writes and read-back through the 200 MHz register
-port filled 85% to 90% of each power run, so the full-load figure was
-mostly an idle block's power: the tile reads 12.197 mW at full load over
-the vector lines against 1.706 mW over the whole run, idle 1.7% and half
-load 38.9% of it, and its drop at that power is 0.354% (limit 0.7%). The
-top's drop analysis takes each tile at the new figure, so the top's drop
-and power shares of runs 16 and 18 no longer stand and are to be measured
-again (`runs/top_route.rst`, section 17).
+Power is taken over the bench runs' vector lines alone (commit 3bd02fb):
+the tile reads 12.197 mW at full load, idle 1.7% and half load 38.9% of
+it, and its drop at that power is 0.354% (limit 0.7%). Measured on run
+32's routed top before its ECO with sign-off's power and ir checks (own
+configuration, `runs/top_route.rst` section 19), the top draws 194.8 mW at
+full load, of which the top's own cells are 39.09 mW: idle 11.4% (pass),
+half load **58.1%** (limit 55%), and the whole block with the tiles at
+their own shares about 3.8% and 42.9%. The top's drop at that power was
+**2.62%** on VDD (limit 2.3%) with the M8/M9 mesh at 10.8 um, and 1.84%
+with the mesh at 5.4 um, which commit 8aa636b now draws.
 
-Run 32's top (`make` at 6d0309c, NUM_CORES=12) repeats run 31 up to global
-route: the clock stage of dd01927 with the sample gate copies clocked,
--101.6 ps on placement estimates there, then -17.9 ps at global route
-before repair and -3.4 ps (TNS -7.4 ps, hold +15.0 ps, no overflow) after
-three incremental rounds. Its detailed route fell from 16,962 markers after
-the first pass (13 minutes) to 3,520, 185 and 98, then stalled near one
-short between a clock balance net and a VSS rail stack on M3 in a 5 um
-bin of the accumulator read multiplexer (71 of the 98 markers after the
-sixth pass lay in that bin), and ended clean after 32 passes (2 hours 52
-minutes). Its extracted wires read -113.0 ps at SS where global route read
--3.4 ps: the register file's capture and read groups, which the clock
-stage put within 26 ps of each other, came out 149 ps apart on the routed
-clock wires, and the data wires there are long. The ECO's threshold
-swaps stop at -65.3 ps, so run 32's top cannot meet setup at sign-off
-(section 18). The RTL is frozen at commit dcd4ea2. The table below gives
-the targets of the specification against what has been measured, with the
-run that measured each figure (`runs/index.rst`).
+Run 32's top (`make` at 6d0309c) routed clean but its extracted wires read
+-113.0 ps at SS where global route read -3.4 ps; its long clock nets took
+1.5 to 2 times their estimated wire delay, and the register file's capture
+and read groups came out 149 ps apart (section 18). Its ECO route stopped
+on a pin without access point (DRT-1231) in three attempts, the last of
+which was stopped to free memory for run 34; it has no final layout. On
+its route before the ECO, sign-off's equiv and rtl checks pass (the scan
+chains through the tiles first), port skew is 40.0 ps at SS (limit 44.4),
+and clock slew misses 60 ps at TT on 56 of 3,432 clock pins (123.4 ps).
+Commit 8aa636b builds the register tree as an H-tree to eight taps along
+the spine (section 19; hand-run trial run 33: port registers -14.7 to
++20.0 ps of a 647.0 ps mean at SS). Run 34 is `make` at 8aa636b in an
+empty build folder (tile NUM_CORES=10, top NUM_CORES=12): its tile is
+bit-identical to run 32's and its whole sign-off run again ends
+**SIGNOFF PASS** with the same figures; its top reads -24.4 ps at global
+route (TNS -122.4 ps, hold +4.3 ps, no overflow) and was in detailed
+routing at this writing. The RTL is frozen at commit dcd4ea2. The table
+below gives the targets of the specification against what has been
+measured, with the run that measured each figure (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -111,7 +114,7 @@ The project's own checks, each seen to fail on an injected fault:
 |---|---|---|
 | Floorplan, pins, scan chains, utilization, channels | `make check-floorplan-tile check-floorplan-top` (fault: `check-floorplan-bad`, `check-floorplan-bad-top`) | pass on the placed levels |
 | SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 16) |
-| Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top not yet run over the vector lines |
+| Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top not yet run by this target on a final layout (the same sign-off power check on run 32's route: idle 11.4%, half load 58.1%, fail) |
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
@@ -123,12 +126,13 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 32 (make at 6d0309c): -3.4 ps at global route, -113.0 ps on extracted wires (TNS -9,218.9 ps), -65.3 ps after the ECO's SLVT swaps | The global-route estimate is 77.6 ps optimistic on the 100 worst endpoints, mostly in data wires and the launching clocks (`make rc-correlation-top`). The worst paths cross from the register file's capture group to its read group, 149 ps apart on the routed clock wires, beside a crowded bin of the accumulator read multiplexer that also took two hours of the detailed route. Next: spread that bin and balance those groups with the routed clock wires' margin. |
-| equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains now run through the tiles first, as the RTL links them; not yet judged on a routed top. |
-| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT | Run 24's tree holds the port registers at -24.5 to +11.3 ps (SS) and -15.3 to +24.4 ps (FF) of the mean at the clock stage; slew and skew of a routed top not yet measured. |
-| electrical | run 18: slew over 0.32 ns on 42 pins at SS | Run 24 reads no slew, capacitance or fanout violator at global route; the routed ECO sizes and buffers, not yet run on a routed top of this flow. |
-| flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check now takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
-| power shares | tile passes over the vector lines (run 32); top not yet measured that way | The power check took the whole bench run, 85% to 90% of it register-port setup and read-back, until commit 3bd02fb. The top's shares and drop are to be measured on run 32's final layout; the designed tree's 1.76 mW of idle clock power (run 27) would be about 5% of a full load near 33 mW, which run 16's whole-run figures imply for the top's cells (an estimate, not a measurement). |
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 32 (make at 6d0309c): -3.4 ps at global route, -113.0 ps extracted, -65.3 ps after the ECO's SLVT swaps; run 34 (make at 8aa636b): -24.4 ps at global route | Run 32's estimate was 77.6 ps optimistic on the worst 100 endpoints (`make rc-correlation-top`), its long clock nets 1.5 to 2 times slower routed than estimated. Run 34's register H-tree keeps every upper clock net short; it is judged on its extraction and ECO, next. |
+| equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains run through the tiles first, as the RTL links them; equiv and rtl pass on run 32's route before its ECO (sign-off, own configuration); not yet judged on a final top. |
+| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT; run 32's route: port skew 40.0 ps (pass), clock slew 123.4 ps at TT on 56 of 3,432 pins | Runs 33 and 34 replace run 32's register tree by an H-tree and hold the port registers at -14.7 to +20.0 ps (SS) and -9.3 to +11.7 ps (FF) of the mean at the clock stage; not yet measured routed. |
+| electrical | run 18: slew over 0.32 ns on 42 pins at SS; run 32's route before its ECO: 4 pins, worst 0.340 ns | The routed ECO repairs slew; not yet run to a final top of this flow. |
+| flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
+| ir | run 32's route: 2.62% VDD at full load (limit 2.3%) | The M8/M9 mesh is drawn at 5.4 um since 8aa636b (1.84% on run 32's layout redrawn); not yet judged on a final top of that grid. |
+| power shares | top's own cells on run 32's route: idle 11.4%, half load 58.1% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
 
