@@ -92,27 +92,32 @@ The clock budget and the figures of the final layout are given in the
 following table.
 
 ==========================================  ===================  ==========================================
-Item                                        Budget               Run 24, clock stage (SS / FF)
+Item                                        Budget               Runs 33 and 34, clock stage (SS / FF)
 ==========================================  ===================  ==========================================
 ``clk_core`` pin to the spine's centre      200 ps at SS         195.6 / 125.2 ps in run 22 (three BUFx12
                                                                  stages)
-Tile clock pins                             mean less the tile   374.2 to 410.8 / 245.4 to 274.8 ps (over
-                                            tree, within 12 ps   the budget's 12 ps: 36.6 ps apart at SS)
+Tile clock pins                             mean less the tile   432.5 to 443.1 / 277.2 to 283.9 ps
+                                            tree, within 12 ps   (10.6 ps apart at SS)
 Inside a tile (tile model, least to most)   at most 225 ps SS    182.7 to 221.8 / 109.4 to 134.1 ps;
                                                                  136.0 to 165.7 ps at TT
-Mean arrival at the top's registers         at most 650 ps SS    616.0 / 388.2 ps
-Port registers about the mean               25 ps SS, 44.4 ps    -24.5 to +11.3 / -15.3 to +24.4 ps
+Mean arrival at the top's registers         at most 650 ps SS    647.0 / 406.7 ps
+Port registers about the mean               25 ps SS, 44.4 ps    -14.7 to +20.0 / -9.3 to +11.7 ps
                                             limit
-Clock slew at the leaves                    60 ps at TT          not measured on a routed top yet
-Tree power, idle                            15% of full load     not measured on a routed top yet
-                                            with the rest
+Clock slew at the leaves                    60 ps at TT          run 32's routed tree (the builder's
+                                                                 single tree): 123.4 ps, 56 of 3,432
+                                                                 pins over; not yet measured on the
+                                                                 H-tree routed
+Tree power, idle                            15% of full load     run 32's route: 1.74 mW of the top's
+                                            with the rest        4.44 mW idle (11.4% of 39.09 mW)
 ==========================================  ===================  ==========================================
 
-The figures are those of the clock stage of run 24 on placement wire
-estimates (Runs, run 24), except the trunk's, which is run 22's; the tile is
-that of run 22 in both. A repair after the tree swapped the trunk and
-tile tree buffers to SLVT there and moved the mean from 640 to 599 ps;
-the tree's buffers are now kept as built through every repair.
+The figures are those of the clock stage of runs 33 and 34, which are
+equal, on placement wire estimates (Runs, runs 33 and 34), except the
+trunk's, which is run 22's; the tile is that of run 22 in all. A repair
+after the tree once swapped the trunk and tile tree buffers to SLVT and
+moved the mean from 640 to 599 ps; the tree's buffers are now kept as
+built through every repair. The H-tree ahead of the taps puts the mean
+25 ps later than run 32's single tree (622.5 ps), inside the budget.
 
 3. Tile
 =======
