@@ -19,6 +19,47 @@ The block routes signals on M1 to M7. M8 and M9 carry its power mesh, and the
 chip's bumps connect to the M9 straps. The drop budget of the block assumes
 VDD and VSS bumps each on a 50 um grid, offset by half a pitch.
 
+1.1 Supply and power
+--------------------
+
+The mesh has 1.6 um straps on M8 (horizontal) and M9 (vertical), one of each
+net every 5.4 um, and M7 straps of 0.544 um every 10.8 um that join the
+tiles' M6 supply pins and the rails of the spine. The static drop analysis
+feeds each net at the points of the M9 straps under a 16 um bump pad, the
+VDD bumps at x and y = 25 + 50k um and the VSS bumps at 50 + 50k um from the
+block's origin (``signoff/cooper_meq.bumps.toml``, written by
+``make bump-sources``); a pad that would cross the block's edge is left
+out, so the east end of the spine, 45 um from the last VDD column, has the
+largest drop. A bump map with a column nearer the east edge lowers it. The
+drop is limited to 3% per rail, 0.7% inside a tile and 2.3% from the bumps
+to the tile pins.
+
+The following figures are standard-cell power at TT over the vector lines
+of the bench's runs, measured by sign-off's power check on run 32's routed
+top before its ECO and on run 32's tile (Runs, section 19 of the top route
+record). They are not yet those of a signed-off layout.
+
+==========================  ===========  ===========  ===========
+Part                        Full load    Idle         Half load
+==========================  ===========  ===========  ===========
+Top's own cells             39.09 mW     4.44 mW      22.69 mW
+                                         (11.4%)      (58.1%)
+Each tile (twelve)          12.197 mW    0.213 mW     4.740 mW
+                                         (1.7%)       (38.9%)
+Whole block, estimate       185.45 mW    6.99 mW      79.57 mW
+                                         (3.8%)       (42.9%)
+Each SRAM, counted apart    1.5 mW       1.5 mW       1.5 mW
+==========================  ===========  ===========  ===========
+
+The whole block's idle and half-load figures add the tiles' own runs to the
+top's, since sign-off counts each tile at its full-load figure in every
+run. Idle is no valid data with the taps frozen, and half load valid data
+on alternate cycles with 3 taps per arm enabled; the bench drives random
+sample data on invalid beats, which toggles the block's 3,530 sample
+repeaters (2.2 mW) in every run. Run 32's route dropped 2.62% on VDD at
+full load with the mesh at 10.8 um and 1.84% with it redrawn at 5.4 um as
+now built; the tile drops 0.354% at 12.197 mW.
+
 2. Ports
 ========
 
