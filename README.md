@@ -60,8 +60,10 @@ the spine (section 19; hand-run trial run 33: port registers -14.7 to
 empty build folder (tile NUM_CORES=10, top NUM_CORES=12): its tile is
 bit-identical to run 32's and its whole sign-off run again ends
 **SIGNOFF PASS** with the same figures; its top reads -24.4 ps at global
-route (TNS -122.4 ps, hold +4.3 ps, no overflow) and was in detailed
-routing at this writing. The RTL is frozen at commit dcd4ea2. The table
+route (TNS -122.4 ps, hold +4.3 ps, no overflow), and its detailed route
+had fallen from 20,921 markers after the first pass to 28 two hours in,
+when this was written; extraction, ECO and sign-off of run 34 are not yet
+run. The RTL is frozen at commit dcd4ea2. The table
 below gives the targets of the specification against what has been
 measured, with the run that measured each figure (`runs/index.rst`).
 
