@@ -109,7 +109,81 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
-# Only new and resized cells move in legalization, with the top's padding.
+# ----------------------------------------------------------------------------
+# Markers left by the detailed route
+# ----------------------------------------------------------------------------
+# The route stage ends with its markers listed. Every signal net of a
+# marker is routed again, and a cell of that net within a micron of the
+# marker moves a micron away from it, so that its pin is reached from
+# another track. In run 34 the two markers lay between a clock-balance
+# buffer and the supply via column beside it.
+set marker_file $report_dir/[expr {$level eq "cooper_meq" ? "5_1_route_drc.rpt" : "5_route_drc.rpt"}]
+if {![file exists $marker_file]} {
+    error "eco.tcl: the route's marker report $marker_file is missing"
+}
+set markers {}
+set marker_in [open $marker_file]
+while {[gets $marker_in line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set marker_nets {}
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend marker_nets [string map {\\ {}} $name]
+            }
+        }
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                   $line -> x1 y1 x2 y2 layer]} {
+        lappend markers [list $type $marker_nets $x1 $y1 $x2 $y2 $layer]
+    } elseif {[string trim $line] ne ""} {
+        error "eco.tcl: unparsed line in $marker_file: $line"
+    }
+}
+close $marker_in
+puts "eco.tcl: [llength $markers] markers left by the route"
+
+set database_units [$block getDbUnitsPerMicron]
+set first_row  [lindex [$block getRows] 0]
+set row_x      [lindex [$first_row getOrigin] 0]
+set site_width [[$first_row getSite] getWidth]
+set marker_reroute {}
+set marker_moved {}
+foreach marker $markers {
+    lassign $marker type names x1 y1 x2 y2 layer
+    puts "eco.tcl: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $names"
+    set centre_x [expr {round(($x1 + $x2) / 2.0 * $database_units)}]
+    set reach    [expr {round(1.0 * $database_units)}]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        dict set marker_reroute $name $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box  [$inst getBBox]
+            if {[$inst isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}
+                || [dict exists $marker_moved [$inst getName]]} {
+                continue
+            }
+            if {[$box xMax] < round($x1 * $database_units) - $reach
+                || [$box xMin] > round($x2 * $database_units) + $reach
+                || [$box yMax] < round($y1 * $database_units) - $reach
+                || [$box yMin] > round($y2 * $database_units) + $reach} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set shift [expr {([$box xMin] + [$box xMax]) / 2 >= $centre_x ? $reach : -$reach}]
+            set new_x [expr {$row_x + round(($x + $shift - $row_x) / double($site_width)) * $site_width}]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $new_x $y
+            dict set marker_moved [$inst getName] 1
+            puts "eco.tcl: [$inst getName] moved [expr {($new_x - $x) / double($database_units)}] um"
+        }
+    }
+}
+
+# Only new, resized and moved cells move in legalization, with the top's padding.
 if {$level eq "cooper_meq"} {
     set_top_padding $block
 }
@@ -117,7 +191,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -153,6 +227,7 @@ foreach inst [$block getInsts] {
     add_cell_nets $inst touched
     incr changed
 }
+set touched [dict merge $touched $marker_reroute]
 puts "eco.tcl: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, $changed new,\
       moved or resized, [dict size $touched] nets to route again"
 dict for {name net} $touched {
