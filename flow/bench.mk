@@ -5,7 +5,7 @@
 BENCH_THREADS = 4
 BENCH_DIR    ?= $(BUILD_DIR)/bench
 BENCH_RUNS   ?= workload half_load idle update_delay core_reset cfg_reset cold_start auto_save \
-                rails registers rounding noise_start
+                rails registers rounding noise_start restore_live
 BENCH_PERIOD  = 0.888889
 
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -4,8 +4,8 @@
 
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-vectors ci-model ci-release ci-function ci-tile ci-top
-ci: ci-vectors ci-model ci-release ci-function ci-tile ci-top
+.PHONY: ci ci-vectors ci-model ci-release ci-function ci-bench ci-tile ci-top
+ci: ci-vectors ci-model ci-release ci-function ci-bench ci-tile ci-top
 
 # Vectors and model
 ci-vectors:
@@ -23,6 +23,10 @@ ci-release: release-bad
 ci-function:
 	signoff run signoff/cooper_meq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function_top
 	signoff run signoff/meq_tile.toml --only lock,design -j 6 --out $(CI_DIR)/function_tile
+
+# Bench runs beyond sign-off's twelve
+ci-bench:
+	$(MAKE) bench BENCH_RUNS=restore_live BENCH_DIR=$(CI_DIR)/bench
 
 # Tile through placement
 ci-tile: place-tile

@@ -112,6 +112,7 @@ module cooper_meq_tb;
 
   real    core_period_ns = 0.888889;
   longint core_edge      = 0;
+  real    core_edge_ns   = 0.0;
   longint cfg_edge       = 0;
 
   function automatic real plusarg_period_ns();
@@ -147,7 +148,10 @@ module cooper_meq_tb;
     end
   end
 
-  always @(posedge clk_core) core_edge = core_edge + 1;
+  always @(posedge clk_core) begin
+    core_edge    = core_edge + 1;
+    core_edge_ns = $realtime;
+  end
   always @(posedge clk_cfg)  cfg_edge  = cfg_edge + 1;
 
   // Processes act shortly after an edge, clear of the edge counters
@@ -1272,38 +1276,72 @@ module cooper_meq_tb;
     $display("Case %s: %0d phases", name, phase_count);
   endtask
 
-  task automatic play_phases(input string name);
-    int setup_first;
-    int line_first;
-    int check_first;
-    int setup_end;
-    int line_end;
-    int check_end;
+  int phase_setup_first;
+  int phase_line_first;
+  int phase_check_first;
+
+  task automatic start_phases(input string name);
     load_case(name);
     load_phases(name);
     reset_both();
-    next_symbol = 0;
-    cross_check = !case_adapts;
-    setup_first = 0;
-    line_first  = 0;
-    check_first = 0;
+    next_symbol       = 0;
+    cross_check       = !case_adapts;
+    phase_setup_first = 0;
+    phase_line_first  = 0;
+    phase_check_first = 0;
+  endtask
+
+  // The port takes the RESTORE at the first clk_cfg edge after core edge
+  // take_edge. The request is raised at the falling edge ahead of it, so it
+  // never changes at a rising edge.
+  task automatic live_restore(input longint take_edge);
+    logic [31:0] data;
+    forever begin
+      @(negedge clk_cfg);
+      if (core_edge_ns + real'(take_edge - core_edge) * core_period_ns
+          < $realtime + CFG_PERIOD_NS / 2.0) break;
+    end
+    reg_raise(1'b1, ADDR_COMMAND, COMMAND_RESTORE);
+    reg_wait_ack(data);
+    reg_finish();
+  endtask
+
+  // A RESTORE goes out beside the traffic of the phase that holds live_line
+  task automatic play_phase(input int phase, input int live_line = -1);
+    int     setup_end;
+    int     line_end;
+    int     check_end;
+    longint start_edge;
+    setup_end = int'(case_phases[phase][95:64]);
+    line_end  = int'(case_phases[phase][63:32]);
+    check_end = int'(case_phases[phase][31:0]);
+
+    for (int index = phase_setup_first; index < setup_end; index++) begin
+      reg_write(case_setup[index][47:32], case_setup[index][31:0]);
+    end
+    core_tick(int'(case_meta[6]));
+
+    if (live_line >= phase_line_first && live_line < line_end) begin
+      start_edge = core_edge + 1;
+      fork
+        play_line_range(start_edge, phase_line_first, line_end);
+        live_restore(start_edge + longint'(live_line - phase_line_first) + 1);
+      join
+    end else begin
+      play_line_range(0, phase_line_first, line_end);
+    end
+    wait_drained(40);
+    run_check_range(1'b0, phase_check_first, check_end);
+
+    phase_setup_first = setup_end;
+    phase_line_first  = line_end;
+    phase_check_first = check_end;
+  endtask
+
+  task automatic play_phases(input string name);
+    start_phases(name);
     for (int phase = 0; phase < phase_count; phase++) begin
-      setup_end = int'(case_phases[phase][95:64]);
-      line_end  = int'(case_phases[phase][63:32]);
-      check_end = int'(case_phases[phase][31:0]);
-
-      for (int index = setup_first; index < setup_end; index++) begin
-        reg_write(case_setup[index][47:32], case_setup[index][31:0]);
-      end
-      core_tick(int'(case_meta[6]));
-
-      play_line_range(0, line_first, line_end);
-      wait_drained(40);
-      run_check_range(1'b0, check_first, check_end);
-
-      setup_first = setup_end;
-      line_first  = line_end;
-      check_first = check_end;
+      play_phase(phase);
     end
     if (next_symbol != symbol_count) fail("not every vector symbol beat was expected");
   endtask
@@ -2381,6 +2419,57 @@ module cooper_meq_tb;
   endtask
 
   // ==========================================================================
+  // Restore during adaptation
+  // ==========================================================================
+
+  // The RESTORE is raised so that it cannot reach the core before the edge
+  // that takes the last beat of full-load adaptation, and it reaches it a few
+  // edges later with updates still in flight. Beats taken after it would
+  // depend on that exact edge, which the port does not fix. The restored taps
+  // are checked through the symbols.
+  task automatic test_restore_live();
+    int           slot;
+    int           moved;
+    logic [31:0]  data;
+    logic [31:0]  restored [ACCS];
+    logic [511:0] image;
+
+    start_phases("restore_live");
+    if (phase_count != 3) fatal("restore_live: the case needs three phases");
+    play_phase(0);
+    play_phase(1, int'(case_meta[4]));
+
+    // Accumulators and estimates against the slot's own words
+    slot = int'(setup_value(ADDR_SNAP_SLOT, 32'h0) & 32'h1F);
+    for (int sram = 0; sram < 2; sram++) begin
+      read_slot_image(sram, slot, image);
+      for (int field = 0; field < 4 * N; field++) begin
+        reg_read(ADDR_ACC + 16'(4 * (sram * 4 * N + field)), data);
+        restored[sram * 4 * N + field] = data;
+        if (data !== 32'(sign_extend20(32'(image[20*field +: 20])))) begin
+          fail($sformatf("ACC %0d is 0x%08x after the restore, slot %0d holds 0x%05x",
+                         sram * 4 * N + field, data, slot, image[20*field +: 20]));
+        end
+      end
+      reg_read((sram == 0) ? ADDR_NOISE_X : ADDR_NOISE_Y, data);
+      if (data !== 32'(image[80*N +: 20])) begin
+        fail($sformatf("estimate %0d is 0x%08x after the restore, slot %0d holds 0x%05x", sram,
+                       data, slot, image[80*N +: 20]));
+      end
+    end
+
+    // Adaptation must go on from the restored taps
+    play_phase(2);
+    moved = 0;
+    for (int index = 0; index < ACCS; index++) begin
+      reg_read(ADDR_ACC + 16'(4 * index), data);
+      if (data !== restored[index]) moved = moved + 1;
+    end
+    if (moved == 0) fail("restore_live: no accumulator moved after the restore");
+    if (next_symbol != symbol_count) fail("not every vector symbol beat was expected");
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -2414,7 +2503,7 @@ module cooper_meq_tb;
     case (test_name)
       "registers":                             watchdog_ns = 120000.0;
       "core_reset", "auto_save", "update_delay": watchdog_ns = 60000.0;
-      "cfg_reset", "rounding":                 watchdog_ns = 30000.0;
+      "cfg_reset", "rounding", "restore_live": watchdog_ns = 30000.0;
       default:                                 watchdog_ns = 20000.0;
     endcase
 
@@ -2442,6 +2531,7 @@ module cooper_meq_tb;
       end
       "rounding":      test_rounding();
       "noise_start":   play_case("noise_start");
+      "restore_live":  test_restore_live();
       "bank_reset":    test_bank_reset();
       "shadow_enable": test_shadow_enable();
       default:         fatal($sformatf("unknown run %s", test_name));

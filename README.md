@@ -170,9 +170,12 @@ which regenerates the vectors and compares them with the committed ones, runs
 the model's self-checks, runs `signoff` on lock, design, bench, coverage and
 mutants, takes the tile through placement, synthesizes the top with early
 views of the placed tile and runs `signoff --early` on both levels. `.ci/run`
-calls it. `make bench` runs the twelve bench runs (or those named in
+calls it. `make bench` runs the thirteen bench runs (or those named in
 `BENCH_RUNS`) on the RTL folder given as `RTL_DIR`, by default `rtl/`, outside
-`signoff`. The tile's clock gate bench (`make gating-sim`) watches gated
+`signoff`. Sign-off's bench takes at most twelve runs, so the thirteenth,
+`restore_live` (a RESTORE raised beside full-load adaptation, with the
+adaptation's steps still in flight), runs in CI through `make bench` alone,
+and sign-off's coverage and mutants checks do not count it. The tile's clock gate bench (`make gating-sim`) watches gated
 clocks inside the tile, which the sign-off bench may not reach, so the mutants
 check does not count it. `make tile` and `make top` build the levels into
 `build/`, and `signoff run signoff/meq_tile.toml` signs the tile off. `make
