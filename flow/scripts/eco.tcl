@@ -183,17 +183,30 @@ foreach marker $markers {
     }
 }
 
-# Only new, resized and moved cells move in legalization, with the top's padding.
-if {$level eq "cooper_meq"} {
-    set_top_padding $block
-}
+# Only new, resized and moved cells move in legalization
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && ![dict exists $marker_moved $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend moving $inst
+    }
+}
+
+# Top padding on the moving cells alone. Run 34's ECO stopped in the
+# placement check on 12 tap bank buffers of the repair at global route,
+# which it had not moved, so the locked cells keep the spacing they have.
+if {$level eq "cooper_meq"} {
+    set_placement_padding -global -right 1
+    foreach inst $moving {
+        if {[string match u_adapt/u_bank/* [$inst getName]]} {
+            dpl::set_padding_inst $inst 1 1
+        }
     }
 }
 detailed_placement
