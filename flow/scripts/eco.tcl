@@ -113,10 +113,12 @@ repair_timing -hold -hold_margin 8 -setup_margin 0
 # Markers left by the detailed route
 # ----------------------------------------------------------------------------
 # The route stage ends with its markers listed. Every signal net of a
-# marker is routed again, and a cell of that net within a micron of the
-# marker moves a micron away from it, so that its pin is reached from
-# another track. In run 34 the two markers lay between a clock-balance
-# buffer and the supply via column beside it.
+# marker is routed again without its non-default rule. In run 34 both
+# markers lay at a supply via column, on clock nets of the tree builder's
+# double-spacing rule. Moving the cells beside them a micron away drew
+# those nets across the columns, and the incremental global route then
+# dropped their rule itself (GRT-0273) and spent half an hour in maze
+# routing.
 set marker_file $report_dir/[expr {$level eq "cooper_meq" ? "5_1_route_drc.rpt" : "5_route_drc.rpt"}]
 if {![file exists $marker_file]} {
     error "eco.tcl: the route's marker report $marker_file is missing"
@@ -142,55 +144,30 @@ while {[gets $marker_in line] >= 0} {
 close $marker_in
 puts "eco.tcl: [llength $markers] markers left by the route"
 
-set database_units [$block getDbUnitsPerMicron]
-set first_row  [lindex [$block getRows] 0]
-set row_x      [lindex [$first_row getOrigin] 0]
-set site_width [[$first_row getSite] getWidth]
 set marker_reroute {}
-set marker_moved {}
 foreach marker $markers {
     lassign $marker type names x1 y1 x2 y2 layer
     puts "eco.tcl: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $names"
-    set centre_x [expr {round(($x1 + $x2) / 2.0 * $database_units)}]
-    set reach    [expr {round(1.0 * $database_units)}]
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
         }
-        dict set marker_reroute $name $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set box  [$inst getBBox]
-            if {[$inst isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}
-                || [dict exists $marker_moved [$inst getName]]} {
-                continue
-            }
-            if {[$box xMax] < round($x1 * $database_units) - $reach
-                || [$box xMin] > round($x2 * $database_units) + $reach
-                || [$box yMax] < round($y1 * $database_units) - $reach
-                || [$box yMin] > round($y2 * $database_units) + $reach} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            set shift [expr {([$box xMin] + [$box xMax]) / 2 >= $centre_x ? $reach : -$reach}]
-            set new_x [expr {$row_x + round(($x + $shift - $row_x) / double($site_width)) * $site_width}]
-            $inst setPlacementStatus PLACED
-            $inst setLocation $new_x $y
-            dict set marker_moved [$inst getName] 1
-            puts "eco.tcl: [$inst getName] moved [expr {($new_x - $x) / double($database_units)}] um"
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            puts "eco.tcl: $name loses its non-default rule"
         }
+        dict set marker_reroute $name $net
     }
 }
 
-# Only new, resized and moved cells move in legalization
+# Only new and resized cells move in legalization
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && ![dict exists $marker_moved $name]} {
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } else {
