@@ -119,6 +119,15 @@ moved the mean from 640 to 599 ps; the tree's buffers are now kept as
 built through every repair. The H-tree ahead of the taps puts the mean
 25 ps later than run 32's single tree (622.5 ps), inside the budget.
 
+On run 34's routed wires (the project's own extraction, before the ECO)
+the H-tree is not yet balanced. From the spine's centre to the westmost
+tap its four stages take 305.0 ps at SS against 244.6 ps estimated, while
+the east half is 8 ps slower than estimated, so the registers on the west
+taps are clocked late and the paths they launch miss setup by up to 105 ps
+(Runs, run 34). The tree's upper nets must be routed as estimated, or the
+tree balanced again on its routed wires, before the mean and the port
+window of this table hold on the final layout.
+
 3. Tile
 =======
 

@@ -54,6 +54,7 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 33    cooper_meq  global route  -21.2        -265.2       +5.8        0         not run   not run     ``top_route.rst``
 34    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 34    cooper_meq  global route  -24.4        -122.4       +4.3        0         not run   not run     ``top_route.rst``
+34    cooper_meq  extracted     -104.6       -18,374      -75.9       0         2         not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -141,7 +142,13 @@ in an empty build folder, the tile with NUM_CORES=10 and the top with
 NUM_CORES=12; its tile's layout, views and sign-off figures equal run 32's,
 and its top's placement equals run 32's, so its clock stage is run 33's
 (the same figures after repair); its global route, at 12 threads, ends
-3.2 ps apart from run 33's, led by the east SRAM's write data.
+3.2 ps apart from run 33's, led by the east SRAM's write data. Its
+detailed route, started again at the same thread count after the first
+attempt was lost at the end of a session, repeated that attempt pass for
+pass and ran under commit 345df96's bound of ten passes; its row
+``extracted`` gives the routed top before the ECO on the project's own
+extraction (section 20). Its stages from the ECO on run at commits
+c0b1dff and f7816df, whose tile results equal run 32's again.
 
 2. Pictures
 ===========

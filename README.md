@@ -60,10 +60,13 @@ the spine (section 19; hand-run trial run 33: port registers -14.7 to
 empty build folder (tile NUM_CORES=10, top NUM_CORES=12): its tile is
 bit-identical to run 32's and its whole sign-off run again ends
 **SIGNOFF PASS** with the same figures; its top reads -24.4 ps at global
-route (TNS -122.4 ps, hold +4.3 ps, no overflow), and its detailed route
-had fallen from 20,921 markers after the first pass to 28 two hours in,
-when this was written; extraction, ECO and sign-off of run 34 are not yet
-run. The RTL is frozen at commit dcd4ea2. The table
+route (TNS -122.4 ps, hold +4.3 ps, no overflow). Its detailed route,
+bounded at ten passes (commit 345df96), ends with two markers at a supply
+via column, which the ECO stage now routes again (commit f7816df). Its
+extracted wires read **-104.6 ps** at SS (TNS -18,374 ps): the H-tree's
+west half routes 61 ps slower than estimated and its east half 8 ps, so
+the registers on the west taps launch late (`runs/top_route.rst` section
+20). Its ECO, final stage and sign-off were running when this was written. The RTL is frozen at commit dcd4ea2. The table
 below gives the targets of the specification against what has been
 measured, with the run that measured each figure (`runs/index.rst`).
 
@@ -101,7 +104,7 @@ review or a failing test. The top's remaining items below are flow and
 layout work.
 
 Closed: specification and interface, reference model and vectors, RTL of both
-levels (frozen), testbench (twelve runs), constraints of both levels, the
+levels (frozen), testbench (thirteen runs), constraints of both levels, the
 tile from synthesis to GDS with its hand-off views and its whole sign-off run
 (PASS), and the top from synthesis to GDS: floorplan, pins, power grid with
 the bump feed points of the drop analysis, scan stitching, placement, the
@@ -128,13 +131,13 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 32 (make at 6d0309c): -3.4 ps at global route, -113.0 ps extracted, -65.3 ps after the ECO's SLVT swaps; run 34 (make at 8aa636b): -24.4 ps at global route | Run 32's estimate was 77.6 ps optimistic on the worst 100 endpoints (`make rc-correlation-top`), its long clock nets 1.5 to 2 times slower routed than estimated. Run 34's register H-tree keeps every upper clock net short; it is judged on its extraction and ECO, next. |
+| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 32 (make at 6d0309c): -3.4 ps at global route, -113.0 ps extracted, -65.3 ps after the ECO's SLVT swaps; run 34 (make at 8aa636b): -24.4 ps at global route, -104.6 ps extracted, -99.9 ps after the ECO's SLVT swaps | Run 32's estimate was 77.6 ps optimistic on the worst 100 endpoints (`make rc-correlation-top`), its long clock nets 1.5 to 2 times slower routed than estimated. Run 34's register H-tree did not remove the error (93.7 ps on the worst 100 endpoints, 88.3 ps of it in the launching clock): its west half routes 61 ps slower than estimated. Next: route the H-tree's nets first, on a non-default rule and the upper layers, and balance the tree on its routed wires. |
 | equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains run through the tiles first, as the RTL links them; equiv and rtl pass on run 32's route before its ECO (sign-off, own configuration); not yet judged on a final top. |
 | clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT; run 32's route: port skew 40.0 ps (pass), clock slew 123.4 ps at TT on 56 of 3,432 pins | Runs 33 and 34 replace run 32's register tree by an H-tree and hold the port registers at -14.7 to +20.0 ps (SS) and -9.3 to +11.7 ps (FF) of the mean at the clock stage; not yet measured routed. |
 | electrical | run 18: slew over 0.32 ns on 42 pins at SS; run 32's route before its ECO: 4 pins, worst 0.340 ns | The routed ECO repairs slew; not yet run to a final top of this flow. |
 | flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
 | ir | run 32's route: 2.62% VDD at full load (limit 2.3%) | The M8/M9 mesh is drawn at 5.4 um since 8aa636b (1.84% on run 32's layout redrawn); not yet judged on a final top of that grid. |
-| power shares | top's own cells on run 32's route: idle 11.4%, half load 58.1% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. |
+| power shares | top's own cells on run 32's route: idle 11.4%, half load 58.1% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
 
