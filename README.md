@@ -67,9 +67,9 @@ extracted wires read **-104.6 ps** at SS (TNS -18,374 ps): the H-tree's
 west half routes 61 ps slower than estimated and its east half 8 ps, so
 the registers on the west taps launch late (`runs/top_route.rst` section
 20). Its ECO swaps 3,085 cells to SLVT (-99.9 ps) and inserts 1,601 hold
-buffers; its route stopped once on a pin without access point (DRT-1231)
-and was being retried by the stage when this was written, so run 34 has no
-final layout and no whole sign-off run yet. The RTL is frozen at commit dcd4ea2. The table
+buffers; its route stopped once on a pin without access point (DRT-1231),
+and the stage's retry stalled at about 1,500 markers and was stopped, so
+run 34 has no final layout and no whole sign-off run. The RTL is frozen at commit dcd4ea2. The table
 below gives the targets of the specification against what has been
 measured, with the run that measured each figure (`runs/index.rst`).
 
