@@ -259,7 +259,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/cts_top.tcl,4_cts)
 
 $(TOP)/5_1_groute.hash: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP)/4_cts.hash $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/route_top.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$(TOP)/4_cts.hash $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/route_top.tcl $(SCRIPTS)/clock_balance.tcl,$(DONT_USE_CELLS))
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/route_top.tcl,5_1_groute)
 
@@ -273,7 +273,7 @@ $(TOP)/5_1_route.spef: $(TOP)/5_1_route.odb $(SCRIPTS)/extract.tcl
 
 # Setup and hold ECO on the routed top with its extracted wires
 $(TOP)/5_route.hash: $(TOP)/5_1_route.spef FORCE
-	$(call stamp,$@,$(TOP)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$@,$(TOP)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
 $(TOP)/5_route.odb: $(TOP)/5_route.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/eco.tcl,5_2_eco)
 

@@ -44,6 +44,21 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
+# Clock balance on the global-route estimate
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/clock_balance.tcl
+global_route -start_incremental
+balance_clock clock_groute_balance
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report \
+    {*}$resistance_aware
+estimate_parasitics -global_routing
+puts "after the clock balance"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
 # Repair with global-route parasitics
 # ----------------------------------------------------------------------------
 # Placement estimates undercount the long spine nets, so slew, setup and
