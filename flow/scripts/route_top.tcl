@@ -66,20 +66,30 @@ report_tns
 # repaired routes the west taps came 24 to 35 ps after the east ones and
 # the columns spread over 31 ps: the incremental routes of the repair
 # rounds had moved the H-tree's nets, whose buffers had not moved.
+#
+# The balance has an incremental route of its own: the resizer stopped with
+# EST-0104 on the delay cells' nets, which had no route yet.
 source [file dirname [info script]]/clock_balance.tcl
-foreach round {1 2 3 4} {
-    global_route -start_incremental
-    balance_clock clock_groute_balance
-    if {$round < 4} {
-        repair_top_design
-        repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-        repair_timing -hold -hold_margin 15 -setup_margin 0
-    }
+proc route_changes {} {
+    global congestion_report resistance_aware
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report \
         {*}$resistance_aware
     estimate_parasitics -global_routing
-    puts "after round $round"
+}
+foreach round {1 2 3 4} {
+    global_route -start_incremental
+    balance_clock clock_groute_balance
+    route_changes
+    if {$round == 4} {
+        break
+    }
+    global_route -start_incremental
+    repair_top_design
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+    repair_timing -hold -hold_margin 15 -setup_margin 0
+    route_changes
+    puts "after repair round $round"
     report_worst_slack -max
     report_tns
 }
