@@ -536,7 +536,8 @@ proc read_chains {file_name} {
 
 # Returns the scan elements that net feeds, directly or through buffers and
 # inverters that repair may have put on a link: the SI pins of scan flops,
-# scan_in pins of tiles and scan_out ports.
+# scan_in pins of tiles and scan_out ports. Run 35's ECO left up to nine
+# hold buffers in a row on a link, so the trace goes 40 cells deep.
 proc scan_successors {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -554,7 +555,7 @@ proc scan_successors {net depth} {
             if {$pin eq "SI"} {
                 lappend found [list flop $inst]
             }
-        } elseif {$depth < 6} {
+        } elseif {$depth < 40} {
             set inputs 0
             set outputs {}
             foreach other [$inst getITerms] {
