@@ -8,9 +8,10 @@
 # taps and the tile columns spread over 31 ps, and the extracted wires 39
 # to 82 ps and 73 ps, where the clock stage had them within 12 ps. The
 # global-route stage and the ECO therefore balance the tree again, each on
-# its own wires. Delay buffers behind each early tap bring it to the
-# latest, where the wires are short and the long H-tree nets keep their
-# routes. Then the tile columns, clock gates and SRAMs take delay as the
+# its own wires. Delay buffers ahead of each early tap bring it to the
+# latest, beside the tap, so the long H-tree nets keep their routes and the
+# tap still drives its own tree: run 35's buffers behind the taps drove up
+# to 9.5 fF of the taps' wires and took 41 ps each at SS, not 22. Then the tile columns, clock gates and SRAMs take delay as the
 # clock stage's useful-skew step gives it, by the slack of their inputs and
 # outputs. On run 34's extracted wires, balancing the columns to the mean
 # register arrival instead took the tiles' outputs into the adaptation
@@ -126,6 +127,18 @@ proc enabled_from_port {gate} {
     return 0
 }
 
+# Registers on the paths of the sample, symbol and scan ports
+proc port_register_names {} {
+    set inputs  [get_ports -quiet {smp_* scan_in*}]
+    set outputs [get_ports -quiet {sym_* scan_out*}]
+    set names {}
+    foreach cell [concat [all_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                      [all_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+        dict set names [string map {\\ {}} [get_full_name $cell]] 1
+    }
+    return $names
+}
+
 # Registers behind a clock gate, through the tree's buffers
 proc gated_registers {gate} {
     set registers {}
@@ -152,14 +165,20 @@ proc gated_registers {gate} {
 # Clock gates and SRAMs whose inputs have less setup slack than their
 # outputs on the routed wires get delay buffers, up to three each, as the
 # clock stage gives them on estimates: ahead of the gate where its enable
-# is the worst input, and behind it otherwise. A gate enabled from the
-# sample inputs keeps its registers within 25 ps after the mean at SS, as
-# the clock stage's port window does, because sign-off holds them within
-# 44 ps of it.
+# is the worst input, and behind it otherwise. A group with port registers
+# keeps them within 25 ps after the mean at SS, as the clock stage's port
+# window does, because sign-off holds them within 44 ps of it. Run 35 held
+# only the sample input gates so, and three delay buffers ahead of a tap
+# bank index gate took a scan port register 57 ps after the mean.
 proc skew_gated_groups {} {
     global block
     set step 22.0
     set window 25.0
+    set port_registers [port_register_names]
+    puts "clock balance: [dict size $port_registers] registers on port paths"
+    if {[dict size $port_registers] == 0} {
+        error "clock_balance.tcl: no register on a port path"
+    }
     set groups {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -172,8 +191,17 @@ proc skew_gated_groups {} {
                 lappend inputs {*}[get_pins -quiet "$register/D $register/SI"]
                 lappend outputs {*}[get_pins -quiet "$register/QN $register/Q"]
             }
-            set kind [expr {[enabled_from_port $inst] ? "port" : "gate"}]
-            dict set groups $name [list $kind $inputs $outputs 0 $registers]
+            set on_port {}
+            foreach register $registers {
+                if {[dict exists $port_registers [string map {\\ {}} $register]]} {
+                    lappend on_port $register
+                }
+            }
+            if {[enabled_from_port $inst]} {
+                set on_port $registers
+            }
+            set kind [expr {[llength $on_port] ? "port" : "gate"}]
+            dict set groups $name [list $kind $inputs $outputs 0 $on_port]
         } elseif {$master eq "fakeram_256x64"} {
             dict set groups $name [list sram [get_pins "$name/addr_in* $name/wd_in* $name/we_in $name/ce_in"] \
                 [get_pins $name/rd_out*] 0 {}]
@@ -247,7 +275,7 @@ proc balance_clock {prefix} {
         set pads [expr {int(($latest - $arrival) / $step + 0.5)}]
         puts [format "clock balance: %s at %.1f ps, %d delay buffers" $name $arrival $pads]
         if {$pads > 0} {
-            delay_after $name $pads
+            delay_before $name A $pads
             incr added $pads
         }
     }
@@ -297,7 +325,7 @@ proc balance_clock {prefix} {
             if {$slack_in >= 0 || $pads <= 0} {
                 continue
             }
-            delay_after $name $pads
+            delay_before $name A $pads
             incr inserted $pads
         }
         incr added $inserted

@@ -204,6 +204,12 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
+# Hold buffers can lengthen a net past the slew limit: run 35's final top
+# read 147 pins over at SS, the worst a hold buffer's input at 675 ps.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+}
+
 # ----------------------------------------------------------------------------
 # Markers left by the detailed route
 # ----------------------------------------------------------------------------
