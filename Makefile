@@ -259,7 +259,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/cts_top.tcl,4_cts)
 
 $(TOP)/5_1_groute.hash: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP)/4_cts.hash $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/route_top.tcl $(SCRIPTS)/clock_balance.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$(TOP)/4_cts.hash $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/route_top.tcl,$(DONT_USE_CELLS))
 $(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/route_top.tcl,5_1_groute)
 

@@ -44,7 +44,7 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
-# Repair and clock balance with global-route parasitics
+# Repair with global-route parasitics
 # ----------------------------------------------------------------------------
 # Placement estimates undercount the long spine nets, so slew, setup and
 # hold are repaired once more on the routed estimate. Cells that repair
@@ -59,36 +59,15 @@ report_tns
 # Setup repair removes no buffer here: its estimate of a merged net has no
 # route behind it, so run 26's two rounds removed 166 and 104 buffers and
 # came back from the reroute at -585.5 and -183.0 ps.
-#
-# Each round first balances the clock tree on the present routes, and a
-# last round balances it alone. On run 36's first global route the register
-# taps lay within 7 ps and the tile columns within 11 ps, but on run 34's
-# repaired routes the west taps came 24 to 35 ps after the east ones and
-# the columns spread over 31 ps: the incremental routes of the repair
-# rounds had moved the H-tree's nets, whose buffers had not moved.
-#
-# The balance has an incremental route of its own: the resizer stopped with
-# EST-0104 on the delay cells' nets, which had no route yet.
-source [file dirname [info script]]/clock_balance.tcl
-proc route_changes {} {
-    global congestion_report resistance_aware
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report \
-        {*}$resistance_aware
-    estimate_parasitics -global_routing
-}
-foreach round {1 2 3 4} {
-    global_route -start_incremental
-    balance_clock clock_groute_balance
-    route_changes
-    if {$round == 4} {
-        break
-    }
+foreach round {1 2 3} {
     global_route -start_incremental
     repair_top_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin 15 -setup_margin 0
-    route_changes
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report \
+        {*}$resistance_aware
+    estimate_parasitics -global_routing
     puts "after repair round $round"
     report_worst_slack -max
     report_tns
