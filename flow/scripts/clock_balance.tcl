@@ -1,21 +1,20 @@
 # ============================================================================
-# clock_balance.tcl  Top clock balance on routed wire estimates
+# clock_balance.tcl  Top clock balance on the routed wires
 # ============================================================================
 
 # The top's clock stage balances its trees on placement estimates, and the
-# routed wires do not keep that balance. On run 34 the global-route
-# estimate read the register H-tree's west taps 24 to 35 ps after its east
-# taps and the tile columns spread over 31 ps, and the extracted wires 39
-# to 82 ps and 73 ps, where the clock stage had them within 12 ps. The
-# global-route stage and the ECO therefore balance the tree again, each on
-# its own wires. Delay buffers ahead of each early tap bring it to the
-# latest, beside the tap, so the long H-tree nets keep their routes and the
-# tap still drives its own tree: run 35's buffers behind the taps drove up
-# to 9.5 fF of the taps' wires and took 41 ps each at SS, not 22. Then the tile columns, clock gates and SRAMs take delay as the
-# clock stage's useful-skew step gives it, by the slack of their inputs and
-# outputs. On run 34's extracted wires, balancing the columns to the mean
-# register arrival instead took the tiles' outputs into the adaptation
-# core to -108 ps.
+# routed wires do not keep that balance. On run 34's extracted SS arrivals
+# the register H-tree's west taps came 39 to 82 ps after its east taps and
+# the tile columns spread over 73 ps, where the clock stage had them within
+# 12 ps. The ECO therefore balances the tree again on the extracted wires.
+# Delay buffers ahead of each early tap bring it to the latest, beside the
+# tap, so the long H-tree nets keep their routes and the tap still drives
+# its own tree: run 35's buffers behind the taps drove up to 9.5 fF of the
+# taps' wires and took 41 ps each at SS, not 22. Then the tile columns,
+# clock gates and SRAMs take delay as the clock stage's useful-skew step
+# gives it, by the slack of their inputs and outputs. On run 34's wires,
+# balancing the columns to the mean register arrival instead took the
+# tiles' outputs into the adaptation core to -108 ps.
 proc ss_arrival {pin_name} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
