@@ -126,14 +126,71 @@ proc enabled_from_port {gate} {
     return 0
 }
 
-# Registers on the paths of the sample, symbol and scan ports
+# Registers on the paths of the sample, symbol and scan ports, found
+# through the logic between them and the ports
 proc port_register_names {} {
-    set inputs  [get_ports -quiet {smp_* scan_in*}]
-    set outputs [get_ports -quiet {sym_* scan_out*}]
+    global block
     set names {}
-    foreach cell [concat [all_fanout -from $inputs -endpoints_only -flat -only_cells] \
-                      [all_fanin -to $outputs -startpoints_only -flat -only_cells]] {
-        dict set names [string map {\\ {}} [get_full_name $cell]] 1
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] eq "NULL" || ![regexp {^(smp_|sym_|scan_in|scan_out)} [$bterm getName]]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend inputs [$bterm getNet]
+        } else {
+            lappend outputs [$bterm getNet]
+        }
+    }
+    set seen {}
+    while {[llength $inputs]} {
+        set net [lindex $inputs end]
+        set inputs [lrange $inputs 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [$inst isBlock]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set names [$inst getName] 1
+            } elseif {![string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend inputs [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set seen {}
+    while {[llength $outputs]} {
+        set net [lindex $outputs end]
+        set outputs [lrange $outputs 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [$inst isBlock]} {
+                continue
+            }
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                dict set names [$inst getName] 1
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend outputs [$input getNet]
+                    }
+                }
+            }
+        }
     }
     return $names
 }
@@ -192,7 +249,7 @@ proc skew_gated_groups {} {
             }
             set on_port {}
             foreach register $registers {
-                if {[dict exists $port_registers [string map {\\ {}} $register]]} {
+                if {[dict exists $port_registers $register]} {
                     lappend on_port $register
                 }
             }
