@@ -120,13 +120,18 @@ built through every repair. The H-tree ahead of the taps puts the mean
 25 ps later than run 32's single tree (622.5 ps), inside the budget.
 
 On run 34's routed wires (the project's own extraction, before the ECO)
-the H-tree is not yet balanced. From the spine's centre to the westmost
-tap its four stages take 305.0 ps at SS against 244.6 ps estimated, while
-the east half is 8 ps slower than estimated, so the registers on the west
-taps are clocked late and the paths they launch miss setup by up to 105 ps
-(Runs, run 34). The tree's upper nets must be routed as estimated, or the
-tree balanced again on its routed wires, before the mean and the port
-window of this table hold on the final layout.
+the H-tree is not balanced. From the spine's centre to the westmost tap
+its four stages take 305.0 ps at SS against 244.6 ps estimated, while the
+east half is 8 ps slower than estimated, and the tiles' registers come 42
+to 115 ps before the top's. The global-route stage does not move the
+H-tree's buffers, but its incremental repair routes lengthen the west
+half's nets. The ECO stage therefore balances the tree again on the
+extracted wires before its other repairs (``flow/scripts/clock_balance.tcl``):
+BUFx2 delay cells ahead of each early register tap bring it to the latest,
+and the tile columns, clock gates and SRAMs take delay cells by the setup
+slack of their inputs and outputs, with every group that holds a port
+register kept within 25 ps after the mean. The figures of the final
+layout are in the Runs (runs 35 and 37).
 
 3. Tile
 =======

@@ -55,6 +55,10 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 34    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 34    cooper_meq  global route  -24.4        -122.4       +4.3        0         not run   not run     ``top_route.rst``
 34    cooper_meq  extracted     -104.6       -18,374      -75.9       0         2         not run     ``top_route.rst``
+35    cooper_meq  ECO           -45.6        -237         +8.0        0         0         not run     ``top_route.rst``
+35    cooper_meq  sign-off      -235.6       -11,480      -24.5       0         0         7,115       ``top_route.rst``
+36    cooper_meq  global route  stopped      stopped      stopped     not run   not run   not run     ``top_route.rst``
+37    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -149,6 +153,15 @@ pass and ran under commit 345df96's bound of ten passes; its row
 ``extracted`` gives the routed top before the ECO on the project's own
 extraction (section 20). Its stages from the ECO on run at commits
 c0b1dff and f7816df, whose tile results equal run 32's again.
+Runs 35 and 37 are ``make`` from run 34's route with the ECO that first
+balances the clock on the extracted wires (section 21): run 35 at commit
+6af3cf6 in run 34's build folder, run 37 at commit a34e4de in a copy of
+it, each with the tile at NUM_CORES=10 (its layout and views unchanged)
+and the top at NUM_CORES=12. Their ECO rows give the ECO's own figures on
+the project's extraction, and their sign-off rows the whole sign-off run
+on the final layout (setup and TNS at SS, hold at FF). Run 36 tried the
+balance at global route (4 threads) and stopped there with EST-0104.
+Run 37's tile row is the tile's whole sign-off run on that build's GDS.
 
 2. Pictures
 ===========
