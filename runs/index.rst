@@ -171,6 +171,11 @@ Run 37's tile row is the tile's whole sign-off run on that build's GDS.
 ``flow/scripts/gds_image.py``.
 ``cooper_meq_final.png`` is the routed top of run 16, drawn from its GDS, in
 which the M8 and M9 supply mesh covers most of the die.
+``cooper_meq_run35_units.png``, ``cooper_meq_run35_routes.png``,
+``cooper_meq_run35_clock.png`` and ``cooper_meq_run35_paths.png`` are run
+35's final top by unit, its signal routing, its clock trees after the
+clock stage and its ten worst setup paths (section 21 of
+``top_route.rst``).
 ``cooper_meq_groute_congestion.png`` is the routing congestion of run 5,
 which also shows the floorplan: the 6 x 2 tile array, the spine and the two
 SRAMs at its ends.
