@@ -16,7 +16,9 @@ The block is built as twelve lane tiles (`meq_tile`) and a top level
 
 The picture shows the routed lane tile of run 8 in `runs/index.rst`, its
 routing metals M2 (green) to M6 (purple), with the pins on the north edge
-that faces the spine. `runs/cooper_meq_final.png` shows the routed top of run
+that faces the spine. The top's final layout of run 35 is drawn by unit in
+`runs/cooper_meq_run35_units.png`, with its routing, clock trees and
+worst paths beside it. `runs/cooper_meq_final.png` shows the routed top of run
 16, whose M8 and M9 supply mesh covers most of the die, and
 `runs/cooper_meq_groute_congestion.png` the top's floorplan and routing
 usage after global route (run 5): the 6 x 2 array of tiles, the spine between
@@ -25,57 +27,47 @@ the rows and the snapshot SRAMs at its ends.
 ## Status
 
 The design is **not signed off**. The lane tile is signed off: its whole
-`signoff` run ends **SIGNOFF PASS** on the layout of runs 32 and 34, built
-by `make` in an empty build folder at commits 6d0309c and 8aa636b with
-NUM_CORES=10 (27 checks, setup +7.5 ps at SS, hold +11.5 ps at FF, the layout of runs 22 and 29), and
-its own checks pass on it (floorplan, SLVT share, gated flops, scan shift,
-four-state simulation, clock gating, power shares), each with its
-damaged-input twin. The top's last whole `signoff` run is run 18 (commit
-55e6753), which ends **SIGNOFF FAIL** on slack with equiv, rtl, clocks and
-electrical open.
+`signoff` run ends **SIGNOFF PASS** (28 checks, setup +7.5 ps at SS, hold
++11.5 ps at FF) on the layout of runs 22, 29, 32, 34 and 37, the last
+built by `make` at commit a34e4de with NUM_CORES=10, and its own checks
+pass on it (floorplan, SLVT share, gated flops, scan shift, four-state
+simulation, clock gating, power shares), each with its damaged-input twin.
 
-Power is taken over the bench runs' vector lines alone (commit 3bd02fb):
-the tile reads 12.197 mW at full load, idle 1.7% and half load 38.9% of
-it, and its drop at that power is 0.354% (limit 0.7%). Measured on run
-32's routed top before its ECO with sign-off's power and ir checks (own
-configuration, `runs/top_route.rst` section 19), the top draws 194.8 mW at
-full load, of which the top's own cells are 39.09 mW: idle 11.4% (pass),
-half load **58.1%** (limit 55%), and the whole block with the tiles at
-their own shares about 3.8% and 42.9%. The top's drop at that power was
-**2.62%** on VDD (limit 2.3%) with the M8/M9 mesh at 10.8 um, and 1.84%
-with the mesh at 5.4 um, which commit 8aa636b now draws.
+The top's last whole `signoff` run is run 35's (`make` at commit 6af3cf6
+from run 34's route), the first final top of the present flow. It ends
+**SIGNOFF FAIL**. Twenty-two checks pass, drc among them. Equiv, rtl and
+ir now pass too (drop 1.67% on VDD, 1.46% on VSS against 2.3%), and
+failed only on their stale pending rows, which are removed; levels fails
+because that run's tile GDS, rewritten by the tile's ECO, had no whole
+run of its own; record compares with run 18's figures. Open are slack
+(**setup -235.6 ps at SS** from the sample inputs, hold -40.8 ps at SS),
+clocks (port skew 57.1 ps against 44.4 ps, clock slew 76.0 ps at TT on 38
+pins) and electrical (slew on 147 pins at SS). The project's flat timing
+on it misses in func (-313.7 ps at SS) and passes in shift.
 
-Run 32's top (`make` at 6d0309c) routed clean but its extracted wires read
--113.0 ps at SS where global route read -3.4 ps; its long clock nets took
-1.5 to 2 times their estimated wire delay, and the register file's capture
-and read groups came out 149 ps apart (section 18). Its ECO route stopped
-on a pin without access point (DRT-1231) in three attempts, the last of
-which was stopped to free memory for run 34; it has no final layout. On
-its route before the ECO, sign-off's equiv and rtl checks pass (the scan
-chains through the tiles first), port skew is 40.0 ps at SS (limit 44.4),
-and clock slew misses 60 ps at TT on 56 of 3,432 clock pins (123.4 ps).
-Commit 8aa636b builds the register tree as an H-tree to eight taps along
-the spine (section 19; hand-run trial run 33: port registers -14.7 to
-+20.0 ps of a 647.0 ps mean at SS). Run 34 is `make` at 8aa636b in an
-empty build folder (tile NUM_CORES=10, top NUM_CORES=12): its tile is
-bit-identical to run 32's and its whole sign-off run again ends
-**SIGNOFF PASS** with the same figures; its top reads -24.4 ps at global
-route (TNS -122.4 ps, hold +4.3 ps, no overflow). Its detailed route,
-bounded at ten passes (commit 345df96), ends with two markers at a supply
-via column, which the ECO stage now routes again (commit f7816df). Its
-extracted wires read **-104.6 ps** at SS (TNS -18,374 ps): the H-tree's
-west half routes 61 ps slower than estimated and its east half 8 ps, so
-the registers on the west taps launch late (`runs/top_route.rst` section
-20). Its ECO swaps 3,085 cells to SLVT (-99.9 ps) and inserts 1,601 hold
-buffers; its route stopped once on a pin without access point (DRT-1231),
-and the stage's retry stalled at about 1,500 markers and was stopped, so
-run 34 has no final layout and no whole sign-off run. The RTL is frozen at commit dcd4ea2. The table
-below gives the targets of the specification against what has been
-measured, with the run that measured each figure (`runs/index.rst`).
+Run 34's routed clock was out of balance: on the extracted wires the
+register H-tree's west taps came 39 to 82 ps after its east taps and the
+tiles 42 to 115 ps before the top's registers, where the clock stage had
+them within 12 ps, and the worst setup read -104.6 ps (TNS -18,374 ps).
+The ECO now balances the clock on the extracted wires before its swaps
+(`flow/scripts/clock_balance.tcl`); on run 35 that alone took the ECO's
+own figure to -45.6 ps (TNS -1,398 ps), and its route converged (0
+markers). The sign-off's misses are in what the ECO added without wires:
+its delay cells behind the taps, a port group that its delay moved out of
+the window, and its hold buffers on the sample inputs (`runs/top_route.rst`
+section 21). Commit f7b3c47 corrects the first two and repairs slew after
+the hold buffers.
+Run 37 is `make` at commit a34e4de from run 34's route with those
+corrections; at the time of writing its ECO route is still converging, and
+it has no final layout or sign-off figures yet.
+
+The RTL is frozen at commit dcd4ea2. The table below gives the targets of
+the specification against what has been measured, with the run that
+measured each figure (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, functional | 1.125 GHz | tile: setup +7.5 ps at SS, hold +11.5 ps at FF (sign-off, runs 8 and 22); top, run 16: setup +0.4 ps at SS (+113.4 TT, +161.8 FF), hold +0.7 ps at FF (+12.0 SS, +9.4 TT), TNS 0; top, frozen RTL (run 18): **setup -38.0 ps at SS** (TNS -135.7 ps, +66.2 TT, +123.1 FF), **hold -3.3 ps at FF** (sign-off) | runs 8, 16, 18 and 22 |
+| Core clock, functional | 1.125 GHz | tile: setup +7.5 ps at SS, hold +11.5 ps at FF (sign-off, runs 8, 22 and 37); top, run 16: setup +0.4 ps at SS, hold +0.7 ps at FF (pre-freeze RTL); top, frozen RTL, run 35: **setup -235.6 ps at SS** (TNS -11.48 ns, -41.1 ps at TT), **hold -40.8 ps at SS**, -24.5 ps at FF (sign-off) | runs 8, 16, 22, 35 and 37 |
 | Core clock, scan shift | 100 MHz | tile setup +9.12 ns at SS; top setup +581 ps at SS, hold as func (sign-off) | runs 8 and 16 |
 | Sample input delay | 355 ps | constrained from the mean clock arrival, met at sign-off | run 16 |
 | Symbol output delay | 445 ps | constrained from the mean clock arrival, met at sign-off (output setup +142.6 ps at SS) | run 16 |
@@ -83,9 +75,9 @@ measured, with the run that measured each figure (`runs/index.rst`).
 | Tile utilization | 58% | 58.4% after placement (82.134 x 73.440 um); 61.5% with hold buffers after routing | runs 2 and 8 |
 | Die outline | 2.5 : 1 | 522.774 x 208.980 um (2.50 : 1), 109,249 um2 | runs 5 and 16 |
 | Channels between tiles | at most 12 um | 5.13 um | run 5 |
-| SLVT share | at most 32% of cells | tile 0.6%; top 10.2% (run 16) and 4.2% (run 18, 2,269 of 54,124 cells), after their threshold-voltage ECOs, `make check-cells-tile check-cells-top` | runs 8, 16 and 18 |
-| Flops behind clock gates | at least 92% | tile 99.8%; top 96.1% (run 16) and 96.3% (run 18, 3,305 of 3,432) | runs 8, 16 and 18 |
-| Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.354% VSS (2.48 mV), 0.321% VDD at 12.197 mW (run 32); top at full load (194.8 mW), run 32's route: **2.62% VDD** (limit 2.3%), 2.04% VSS with the M8/M9 mesh at 10.8 um; 1.84% VDD, 1.36% VSS with the mesh redrawn at 5.4 um as commit 8aa636b builds it (own power and ir runs of `signoff`, not yet on a final top of that grid) | runs 32 and 34 |
+| SLVT share | at most 32% of cells | tile 0.6%; top 10.1% (run 35, 6,042 of 59,818 logic cells) after its threshold-voltage ECO, `make check-cells-tile check-cells-top` | runs 8 and 35 |
+| Flops behind clock gates | at least 92% | tile 99.8%; top 96.3% (run 35, 3,305 of 3,432) | runs 8 and 35 |
+| Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.354% VSS (2.48 mV), 0.321% VDD at 12.197 mW (run 32); top at full load, run 35's final layout with the M8/M9 mesh at 5.4 um: 1.67% VDD, 1.46% VSS (sign-off; run 32's route with the mesh at 10.8 um read 2.62% VDD) | runs 32 and 35 |
 | Idle power | at most 15% of full load | tile 1.7% (0.213 of 12.197 mW at TT over the vector lines, `make power-share-tile`); top's own cells 11.4% (4.44 of 39.09 mW, run 32's route before the ECO, sign-off's power check); whole block 3.8% (estimate, tiles at their own shares) | run 32 |
 | Half-load power | at most 55% of full load | tile 38.9% (4.740 mW); top's own cells **58.1%** (22.69 of 39.09 mW, run 32's route before the ECO); whole block 42.9% (estimate, tiles at their own shares) | run 32 |
 | Samples in to symbols out | at most 10 cycles | 6 cycles | bench, run workload |
@@ -120,13 +112,13 @@ The project's own checks, each seen to fail on an injected fault:
 
 | Check | Command | Result |
 |---|---|---|
-| Floorplan, pins, scan chains, utilization, channels | `make check-floorplan-tile check-floorplan-top` (fault: `check-floorplan-bad`, `check-floorplan-bad-top`) | pass on the placed levels |
-| SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 16) |
+| Floorplan, pins, scan chains, utilization, channels | `make check-floorplan-tile check-floorplan-top` (fault: `check-floorplan-bad`, `check-floorplan-bad-top`) | pass on the placed tile and on run 35's final top (its scan links traced 40 cells deep since commit 63a6a49) |
+| SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 35) |
 | Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top not yet run by this target on a final layout (the same sign-off power check on run 32's route: idle 11.4%, half load 58.1%, fail) |
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
-| Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 18 misses in func at SS and FF, passes in shift; port budgets now from the top's registers alone, as sign-off takes them (not yet run on a layout) |
+| Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 35 misses in func (setup -313.7 ps at SS, -121.4 at TT, -13.6 at FF; hold -27.5 ps at SS), passes in shift |
 | Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
 | Top abstract against the layout | `make handoff RUN=18` (fault: `handoff-lef-bad`) | pass on run 18's top |
 
@@ -134,12 +126,10 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 18: setup -38.0 ps at SS, hold -3.3 ps at FF (last whole run); run 32 (make at 6d0309c): -3.4 ps at global route, -113.0 ps extracted, -65.3 ps after the ECO's SLVT swaps; run 34 (make at 8aa636b): -24.4 ps at global route, -104.6 ps extracted, -99.9 ps after the ECO's SLVT swaps | Run 32's estimate was 77.6 ps optimistic on the worst 100 endpoints (`make rc-correlation-top`), its long clock nets 1.5 to 2 times slower routed than estimated. Run 34's register H-tree did not remove the error (93.7 ps on the worst 100 endpoints, 88.3 ps of it in the launching clock): its west half routes 61 ps slower than estimated. Next: route the H-tree's nets first, on a non-default rule and the upper layers, and balance the tree on its routed wires. |
-| equiv, rtl | runs 16 and 18: 16 tile scan inputs differ | Chains run through the tiles first, as the RTL links them; equiv and rtl pass on run 32's route before its ECO (sign-off, own configuration); not yet judged on a final top. |
-| clocks | run 18: port skew 92.8 ps, clock slew 167 ps at TT; run 32's route: port skew 40.0 ps (pass), clock slew 123.4 ps at TT on 56 of 3,432 pins | Runs 33 and 34 replace run 32's register tree by an H-tree and hold the port registers at -14.7 to +20.0 ps (SS) and -9.3 to +11.7 ps (FF) of the mean at the clock stage; not yet measured routed. |
-| electrical | run 18: slew over 0.32 ns on 42 pins at SS; run 32's route before its ECO: 4 pins, worst 0.340 ns | The routed ECO repairs slew; not yet run to a final top of this flow. |
-| flat timing | run 18: func setup -40.6 ps at SS, hold -3.8 ps at FF | The check takes port budgets from the top's registers alone (commit d6c9b3f); not yet run on a layout of that commit. |
-| ir | run 32's route: 2.62% VDD at full load (limit 2.3%) | The M8/M9 mesh is drawn at 5.4 um since 8aa636b (1.84% on run 32's layout redrawn); not yet judged on a final top of that grid. |
+| slack | run 35 (last whole run): setup -235.6 ps at SS, hold -40.8 ps at SS, -24.5 ps at FF | The worst paths enter on the sample inputs: a 49 fF port net to the first of nine hold buffers, into a sample register clocked 99 ps before the budget's reference register. The hold misses are scan links into tap bank groups that the ECO's balance delayed, judged there without wires. Commit f7b3c47 corrects the ECO's delay cells; run 37 carries it, not yet routed to the end. The sample input paths need their hold buffers at the ports' end of the net, or less hold to repair. |
+| clocks | run 35: port skew 57.1 ps (limit 44.4), clock slew 76.0 ps at TT on 38 pins | A port register's group delayed by the ECO's balance, and delay cells behind the register taps; commit f7b3c47 delays the taps ahead of their buffers and holds port groups within 25 ps of the mean. |
+| electrical | run 35: slew over 0.32 ns on 147 pins at SS | At the ECO's hold buffers, whose nets the ECO judged without wires; the ECO repairs slew again after them since f7b3c47. |
+| flat timing | run 35: func setup -313.7 ps at SS, hold -27.5 ps at SS | The same sample input paths as sign-off; shift passes. |
 | power shares | top's own cells on run 32's route: idle 11.4%, half load 58.1% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
