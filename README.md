@@ -58,8 +58,10 @@ the window, and its hold buffers on the sample inputs (`runs/top_route.rst`
 section 21). Commit f7b3c47 corrects the first two and repairs slew after
 the hold buffers.
 Run 37 is `make` at commit a34e4de from run 34's route with those
-corrections; at the time of writing its ECO route is still converging, and
-it has no final layout or sign-off figures yet.
+corrections: its ECO reads -37.2 ps after its swaps (TNS -244 ps), and its
+route was down to 9 markers and still running when this was written, so
+it has no final layout or sign-off figures yet. Its tile is run 34's, and
+its whole tile run on that build's GDS ends SIGNOFF PASS.
 
 The RTL is frozen at commit dcd4ea2. The table below gives the targets of
 the specification against what has been measured, with the run that
