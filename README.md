@@ -58,10 +58,10 @@ the window, and its hold buffers on the sample inputs (`runs/top_route.rst`
 section 21). Commit f7b3c47 corrects the first two and repairs slew after
 the hold buffers.
 Run 37 is `make` at commit a34e4de from run 34's route with those
-corrections: its ECO reads -37.2 ps after its swaps (TNS -244 ps), and its
-route was down to 9 markers and still running when this was written, so
-it has no final layout or sign-off figures yet. Its tile is run 34's, and
-its whole tile run on that build's GDS ends SIGNOFF PASS.
+corrections: its ECO reads -37.2 ps after its swaps (TNS -244 ps), but its
+route held 2 markers over seven passes and was stopped, so it has no final
+layout or sign-off figures. Its tile is run 34's, and its whole tile run
+on that build's GDS ends SIGNOFF PASS.
 
 The RTL is frozen at commit dcd4ea2. The table below gives the targets of
 the specification against what has been measured, with the run that
@@ -80,8 +80,8 @@ measured each figure (`runs/index.rst`).
 | SLVT share | at most 32% of cells | tile 0.6%; top 10.1% (run 35, 6,042 of 59,818 logic cells) after its threshold-voltage ECO, `make check-cells-tile check-cells-top` | runs 8 and 35 |
 | Flops behind clock gates | at least 92% | tile 99.8%; top 96.3% (run 35, 3,305 of 3,432) | runs 8 and 35 |
 | Static IR drop | 3% per rail (0.7% tile, 2.3% top) | tile 0.354% VSS (2.48 mV), 0.321% VDD at 12.197 mW (run 32); top at full load, run 35's final layout with the M8/M9 mesh at 5.4 um: 1.67% VDD, 1.46% VSS (sign-off; run 32's route with the mesh at 10.8 um read 2.62% VDD) | runs 32 and 35 |
-| Idle power | at most 15% of full load | tile 1.7% (0.213 of 12.197 mW at TT over the vector lines, `make power-share-tile`); top's own cells 11.4% (4.44 of 39.09 mW, run 32's route before the ECO, sign-off's power check); whole block 3.8% (estimate, tiles at their own shares) | run 32 |
-| Half-load power | at most 55% of full load | tile 38.9% (4.740 mW); top's own cells **58.1%** (22.69 of 39.09 mW, run 32's route before the ECO); whole block 42.9% (estimate, tiles at their own shares) | run 32 |
+| Idle power | at most 15% of full load | tile 1.7% (0.213 of 12.197 mW at TT over the vector lines, `make power-share-tile`); top's own cells 12.1% (4.80 of 39.52 mW, run 35's final top, `make power-share-top`) | runs 32 and 35 |
+| Half-load power | at most 55% of full load | tile 38.9% (4.740 mW); top's own cells **58.4%** (23.07 of 39.52 mW, run 35's final top) | runs 32 and 35 |
 | Samples in to symbols out | at most 10 cycles | 6 cycles | bench, run workload |
 | Error to changed tap | at most 8 cycles | 7 cycles | bench, run update_delay |
 | Throughput | 12 symbols per cycle | 12 | bench, run workload |
@@ -116,7 +116,7 @@ The project's own checks, each seen to fail on an injected fault:
 |---|---|---|
 | Floorplan, pins, scan chains, utilization, channels | `make check-floorplan-tile check-floorplan-top` (fault: `check-floorplan-bad`, `check-floorplan-bad-top`) | pass on the placed tile and on run 35's final top (its scan links traced 40 cells deep since commit 63a6a49) |
 | SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 35) |
-| Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top not yet run by this target on a final layout (the same sign-off power check on run 32's route: idle 11.4%, half load 58.1%, fail) |
+| Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top, run 35's final layout: idle 12.1% pass, half load 58.4% fail |
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both routed levels; top: 17 chains, core chains of 1,462 to 1,463 flops, 2,942 shift cycles (run 16) |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
@@ -132,7 +132,7 @@ Open (each stands in `signoff/pending`):
 | clocks | run 35: port skew 57.1 ps (limit 44.4), clock slew 76.0 ps at TT on 38 pins | A port register's group delayed by the ECO's balance, and delay cells behind the register taps; commit f7b3c47 delays the taps ahead of their buffers and holds port groups within 25 ps of the mean. |
 | electrical | run 35: slew over 0.32 ns on 147 pins at SS | At the ECO's hold buffers, whose nets the ECO judged without wires; the ECO repairs slew again after them since f7b3c47. |
 | flat timing | run 35: func setup -313.7 ps at SS, hold -27.5 ps at SS | The same sample input paths as sign-off; shift passes. |
-| power shares | top's own cells on run 32's route: idle 11.4%, half load 58.1% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
+| power shares | top's own cells on run 35's final layout: idle 12.1%, half load 58.4% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
 
