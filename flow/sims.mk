@@ -14,17 +14,22 @@ STDCELL_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The kit ships RVT models only. The other flavours are the same functions,
 # so each model is repeated under the L and SL names. The ICGs are left out
 # for the behavioural model in tb/models, and DFFASRHQN because Icarus
-# rejects its specify block and no netlist here uses it.
+# rejects its specify block and no netlist here uses it. Flop and latch
+# outputs take 10 ps, since the models have no delay otherwise and a clock
+# that passes more buffers than its neighbour's then arrives after that
+# neighbour's new output in the same time step.
 $(SIM_MODELS): flow/sims.mk
 	@mkdir -p $(dir $@)
 	set -eo pipefail; \
 	for flavour in R L SL; do \
 	  for file in $(STDCELL_VERILOG)/asap7sc7p5t_*.v $(STDCELL_VERILOG)/empty.v; do \
 	    awk '/^module (ICG|DFFASRHQN)/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' $$file \
-	      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g"; \
+	      | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	            -e 's/buf (\(QN*\), int_fwire_\(IQN*\));/buf #0.01 (\1, int_fwire_\2);/'; \
 	  done; \
 	done > $@.new
 	test $$(grep -c '^module SDFHx1_ASAP7_75t_' $@.new) -eq 3
+	test $$(grep -c 'buf #0.01 (QN*, int_fwire_IQ' $@.new) -eq 66
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
