@@ -50,6 +50,9 @@ scan_in         in     17                 Scan chain inputs
 scan_out        out    17                 Scan chain outputs
 ==============  =====  =====  ==========  ===========================================
 
+``clk_cfg`` may run at 200 MHz or slower, at any phase to ``clk_core``, and may
+stop while ``reg_req`` and ``reg_ack`` are low.
+
 2.2 Sample and symbol formats
 -----------------------------
 
@@ -102,8 +105,8 @@ The register port is a four-phase handshake on ``clk_cfg``:
    ``reg_rdata`` holds the read data while ``reg_ack`` is high. For a write it
    reads zero.
 3. The requester lowers ``reg_req``.
-4. The block lowers ``reg_ack``. ``reg_rdata`` reads zero while ``reg_ack`` is
-   low.
+4. The block lowers ``reg_ack`` at the first rising edge of ``clk_cfg`` at
+   which ``reg_req`` is low. ``reg_rdata`` reads zero while ``reg_ack`` is low.
 
 A request is taken at a rising edge of ``clk_cfg`` at which ``reg_req`` is
 high and ``reg_ack`` is low, once the previous access has ended inside the
@@ -135,9 +138,9 @@ ignore writes. An address that is not listed reads zero, and a write to it is
 acknowledged and has no effect. The registers are listed in the following
 table.
 
-=========  ============  ======  ===============  =============================================
+=========  ============  ======  ===============  =====================================================
 Address    Name          Access  Reset            Description
-=========  ============  ======  ===============  =============================================
+=========  ============  ======  ===============  =====================================================
 0x0000     ID            RO      0x4D51_01NN      Bits 7:0 hold N
 0x0004     CONTROL       RW      0x0000_0000      Bit 0 ADAPT: adaptation runs when 1
 0x0008     TAP_ENABLE    RW      0x0000_0000      Bits N-1:0 enable tap index k
@@ -147,17 +150,18 @@ Address    Name          Access  Reset            Description
 0x0018     RADIUS0       RW      0x0000_0000      Bits 15:0 squared radius 0
 0x001C     RADIUS1       RW      0x0000_0000      Bits 15:0 squared radius 1
 0x0020     RADIUS2       RW      0x0000_0000      Bits 15:0 squared radius 2
-0x0024     COMMAND       WO      \-               Bit 0 COMMIT, bit 1 SAVE, bit 2 RESTORE
+0x0024     COMMAND       WO      \-               Bit 0 COMMIT, bit 1 SAVE, bit 2 RESTORE. Reads zero
 0x0028     SNAP_SLOT     RW      0x0000_0000      Bits 4:0 slot for SAVE and RESTORE
 0x002C     AUTO_SAVE     RW      0x0000_0000      Bits 3:0 interval exponent m, 0 is off
-0x0030     STATUS        RO/W1C  0x0000_1000      Bit 0 BUSY, bit 1 SKIPPED, bits 12:8 RING
+0x0030     STATUS        RO/W1C  0x0000_1000      Bit 0 BUSY, high while a save or restore runs.
+                                                  Bit 1 SKIPPED, bits 12:8 RING
 0x0034     NOISE_X       RO      0x0000_1000      Bits 19:0 estimate P_X
 0x0038     NOISE_Y       RO      0x0000_1000      Bits 19:0 estimate P_Y
-0x003C     SHIFT         RO      0x0000_0000      Bits 3:0 step shift X, bits 11:8 step shift Y
+0x003C     SHIFT         RO      0x0000_0D0D      Bits 3:0 step shift X, bits 11:8 step shift Y
 0x0040     LANE          RO      0x0000_0000      Bits 3:0 lane of the next adaptation symbol
 0x0100     ACC[i]        RW      0x0000_0000      Tap accumulator i, i = 0 .. 8N-1
 0x1000     SRAM window   RW      \-               Snapshot SRAM words, section 3.7
-=========  ============  ======  ===============  =============================================
+=========  ============  ======  ===============  =====================================================
 
 Accumulator i lies at address 0x0100 + 4i, with i = (a*N + k)*2 + c for arm a
 (XX = 0, XY = 1, YX = 2, YY = 3), tap k and component c (I = 0, Q = 1).
@@ -290,7 +294,8 @@ Address 0x1000 + o reaches the SRAMs, with o bit 11 selecting the SRAM (0 is
 X, 1 is Y), o bits 10:3 the word and o bit 2 the half (0 is bits 31:0, 1 is
 bits 63:32). A read returns the half of the word. A write to a low half is held
 in a register of the block, and a write to a high half writes the whole word,
-with the held low half. The held half is shared by both SRAMs.
+with the held low half. The held half is shared by both SRAMs. The held half
+is not cleared by a reset.
 
 3.8 Commands
 ------------
@@ -312,22 +317,25 @@ RESTORE     Restores slot SNAP_SLOT, then broadcasts and commits the taps.
 The outcome of requests that meet on one resource is given in the following
 table.
 
-==========================================  =========================================================
-Requests                                    Outcome
-==========================================  =========================================================
-Accumulator write and adaptation update     The write wins for that accumulator. Others update.
-Accumulator write during a restore          The access waits until the restore has ended.
-Any register access during a restore        The access waits until the restore has ended.
-SRAM access or SAVE or RESTORE during save  The access waits until the save has ended.
-Automatic save and a waiting access         The access goes first, the automatic save is skipped.
-Automatic save during a save or restore     The automatic save is skipped.
-Broadcast and commit in one cycle           The active bank gets the old shadow bank.
-NOISE_START write and estimator update      The write wins.
-COMMIT during adaptation                    Allowed. The active bank gets the shadow bank.
-Register request and a core reset           Held without acknowledge until the core reset ends.
-Register request and a configuration reset  Dropped if not started. A started access completes but
-                                            is not acknowledged.
-==========================================  =========================================================
+======================================================================  =========================================================
+Requests                                                                Outcome
+======================================================================  =========================================================
+Accumulator write and adaptation update                                 The write wins for that accumulator. Others update.
+Accumulator write during a restore                                      The access waits until the restore has ended.
+Any register access during a restore                                    The access waits until the restore has ended.
+SRAM access or SAVE or RESTORE during save                              The access waits until the save has ended.
+Automatic save and a waiting access, or one that runs at the same edge  The access goes first, the automatic save is skipped.
+Automatic save during a save or restore                                 The automatic save is skipped.
+Broadcast and commit in one cycle                                       The active bank gets the old shadow bank.
+NOISE_START write and estimator update                                  The write wins.
+COMMIT during adaptation                                                Allowed. The active bank gets the shadow bank.
+Register request and a core reset                                       Held without acknowledge until the core reset ends.
+Register request and a configuration reset                              Dropped if not started. A started access completes but
+                                                                        is not acknowledged.
+======================================================================  =========================================================
+
+The edge at which a waiting access runs after a save, a restore or a core
+reset has ended is not fixed, but lies within the bound of section 2.4.
 
 3.10 Further rules
 ------------------
@@ -338,8 +346,9 @@ The following rules settle cases that the sections above leave open.
   can lag the port by one cycle.
 - Every adaptation update counts toward the automatic save interval, also one
   with no tap enabled or a zero step. The count restarts when it reaches 2^m,
-  whether the save runs or is skipped. A write of AUTO_SAVE wins over an
-  update at the same edge.
+  whether the save runs or is skipped. A write of AUTO_SAVE restarts the
+  count with the update at its own edge. The update one edge earlier is not
+  counted, but a save that it makes due still starts.
 - RING advances when an automatic save starts.
 - Where STATUS.SKIPPED is set and cleared at the same edge, it is set.
 - A broadcast carries every tap and the mask of TAP_ENABLE. During adaptation a
@@ -370,9 +379,10 @@ Reset            Effect
 ===============  ==============================================================================
 Core reset       Clears the beat and symbol valid bits, the sample history, the adaptation
                  state (accumulators to 0, estimates to NOISE_START, counters, ring), the tap
-                 banks of every tile and all registers. Beats are not taken and ``sym_valid``
-                 stays low. A register request is held without acknowledge until it ends.
-                 The configuration side and the acknowledge flag are not affected.
+                 banks of every tile and the registers of section 3. Beats are not taken
+                 and ``sym_valid`` stays low. A register request is held without
+                 acknowledge until it ends. The configuration side and the acknowledge
+                 flag are not affected.
 Config reset     Clears the request capture, ``reg_ack`` and ``reg_rdata`` on ``clk_cfg``, and
                  the acknowledge flag and read data on ``clk_core``. The datapath, adaptation
                  and registers run on unchanged.

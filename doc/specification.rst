@@ -310,9 +310,10 @@ next, so each field takes one value. The word boundaries cut a field after 4,
 to the update at edge u starts at edge u+1. A save never holds adaptation.
 
 A restore that starts at edge s clears the adaptation valid bits and holds
-adaptation. It reads words 0 to 7 at edges s+1 to s+8 and loads their fields
-into the accumulators and estimates at edges s+2 to s+9. The broadcast follows
-at edge s+10 and the commit at s+11, and adaptation is released after s+10.
+adaptation. An update at edge s still takes place. It reads words 0 to 7 at
+edges s+1 to s+8 and loads their fields into the accumulators and estimates at
+edges s+2 to s+9. The broadcast follows at edge s+10 and the commit at s+11,
+and adaptation is released after s+10.
 
 The SRAMs' read data are used in the cycle after the read, since the macro does
 not promise to hold its output. The SRAM clock pins hang on the register tree,
