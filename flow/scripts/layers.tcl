@@ -23,10 +23,12 @@ proc route_layers {} {
     }
 }
 
-# Detailed routing up to the level's top routing layer, markers to drc_file.
-proc detailed_route_level {drc_file} {
+# Detailed routing up to the level's top routing layer, markers to drc_file,
+# for at most end_iter passes where given.
+proc detailed_route_level {drc_file {end_iter ""}} {
     global level
     set top_layer [expr {$level eq "cooper_meq" ? "M7" : "M6"}]
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-    detailed_route -output_drc $drc_file -verbose 1
+    set bound [expr {$end_iter eq "" ? {} : [list -droute_end_iter $end_iter]}]
+    detailed_route -output_drc $drc_file -verbose 1 {*}$bound
 }
