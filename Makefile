@@ -122,11 +122,23 @@ endef
 $(TILE)/5_1_route.spef: $(TILE)/5_1_route.odb $(SCRIPTS)/extract.tcl
 	$(call extract_stage,$(TILE),$(TILE)/5_1_route.odb,$@,5_1_extract)
 
-# Hold ECO on the routed tile with its extracted wires
-$(TILE)/5_route.hash: $(TILE)/5_1_route.spef FORCE
-	$(call stamp,$@,$(TILE)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco.tcl constraints/meq_tile.sdc,$(DONT_USE_CELLS))
-$(TILE)/5_route.odb: $(TILE)/5_route.hash
+# Hold ECO on the routed tile with its extracted wires, then hold on the
+# ECO's own extraction. The hold stage copies the ECO's database when it has
+# nothing to repair, and the copy keeps its old date, so it is touched.
+ECO_STEPS = $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco_steps.tcl
+
+$(TILE)/5_2_eco.hash: $(TILE)/5_1_route.spef FORCE
+	$(call stamp,$@,$(TILE)/5_1_route.hash $(ECO_STEPS) $(SCRIPTS)/eco.tcl constraints/meq_tile.sdc,$(DONT_USE_CELLS))
+$(TILE)/5_2_eco.odb: $(TILE)/5_2_eco.hash
 	$(call openroad_stage,$(TILE),$(SCRIPTS)/eco.tcl,5_2_eco)
+$(TILE)/5_2_eco.spef: $(TILE)/5_2_eco.odb $(SCRIPTS)/extract.tcl
+	$(call extract_stage,$(TILE),$(TILE)/5_2_eco.odb,$@,5_2_extract)
+
+$(TILE)/5_route.hash: $(TILE)/5_2_eco.spef FORCE
+	$(call stamp,$@,$(TILE)/5_2_eco.hash $(ECO_STEPS) $(SCRIPTS)/eco_hold.tcl constraints/meq_tile.sdc,$(DONT_USE_CELLS))
+$(TILE)/5_route.odb: $(TILE)/5_route.hash
+	$(call openroad_stage,$(TILE),$(SCRIPTS)/eco_hold.tcl,5_3_hold)
+	touch $@
 
 $(TILE)/6_final.hash: $(TILE)/5_route.odb FORCE
 	$(call stamp,$@,$(TILE)/5_route.hash $(COMMON) $(SCRIPTS)/final.tcl,$(DONT_USE_CELLS))
@@ -271,11 +283,20 @@ $(TOP)/5_1_route.odb: $(TOP)/5_1_route.hash
 $(TOP)/5_1_route.spef: $(TOP)/5_1_route.odb $(SCRIPTS)/extract.tcl
 	$(call extract_stage,$(TOP),$(TOP)/5_1_route.odb,$@,5_1_extract)
 
-# Setup and hold ECO on the routed top with its extracted wires
-$(TOP)/5_route.hash: $(TOP)/5_1_route.spef FORCE
-	$(call stamp,$@,$(TOP)/5_1_route.hash $(SCRIPTS)/extract.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/layers.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
-$(TOP)/5_route.odb: $(TOP)/5_route.hash
+# Setup and hold ECO on the routed top with its extracted wires, then hold
+# on the ECO's own extraction
+$(TOP)/5_2_eco.hash: $(TOP)/5_1_route.spef FORCE
+	$(call stamp,$@,$(TOP)/5_1_route.hash $(ECO_STEPS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
+$(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.hash
 	$(call openroad_stage,$(TOP),$(SCRIPTS)/eco.tcl,5_2_eco)
+$(TOP)/5_2_eco.spef: $(TOP)/5_2_eco.odb $(SCRIPTS)/extract.tcl
+	$(call extract_stage,$(TOP),$(TOP)/5_2_eco.odb,$@,5_2_extract)
+
+$(TOP)/5_route.hash: $(TOP)/5_2_eco.spef FORCE
+	$(call stamp,$@,$(TOP)/5_2_eco.hash $(ECO_STEPS) $(SCRIPTS)/eco_hold.tcl constraints/cooper_meq.sdc,$(DONT_USE_CELLS))
+$(TOP)/5_route.odb: $(TOP)/5_route.hash
+	$(call openroad_stage,$(TOP),$(SCRIPTS)/eco_hold.tcl,5_3_hold)
+	touch $@
 
 $(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
 	$(call stamp,$@,$(TOP)/5_route.hash $(COMMON) $(SCRIPTS)/final.tcl,$(DONT_USE_CELLS))

@@ -17,105 +17,15 @@ foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/5_1_route.spef
 }
 source [file dirname [info script]]/layers.tcl
+source [file dirname [info script]]/eco_steps.tcl
 route_layers
 set_propagated_clock [all_clocks]
 set report_dir $level_dir/reports
 file mkdir $report_dir
 
-proc report_state {title} {
-    puts $title
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    # The fanout count is left out: sta::max_fanout_violation_count stops
-    # this OpenROAD with signal 11 (CheckFanouts::check) on the routed tile.
-    puts "slew violations [sta::max_slew_violation_count], capacitance violations\
-          [sta::max_capacitance_violation_count]"
-}
 report_state "before the ECO"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min_max -format end -group_path_count 5
-}
-
-# ----------------------------------------------------------------------------
-# Legalization of new and changed cells
-# ----------------------------------------------------------------------------
-# Only cells that are new or have another master since the snapshot move.
-# At the top the moving cells are padded alone: run 34's ECO stopped in the
-# placement check on 12 tap bank buffers of the repair at global route,
-# which it had not moved, so the locked cells keep the spacing they have.
-proc cell_snapshot {} {
-    global block
-    set cells {}
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $cells
-}
-
-proc legalize_changed {before} {
-    global block level
-    set locked {}
-    set moving {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        } else {
-            lappend moving $inst
-        }
-    }
-    if {$level eq "cooper_meq"} {
-        set_placement_padding -global -right 1
-        foreach inst $moving {
-            if {[string match u_adapt/u_bank/* [$inst getName]]} {
-                dpl::set_padding_inst $inst 1 1
-            }
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-}
-
-# Signal nets of the cells that are new, moved or resized since the
-# snapshot, as a dictionary by name.
-proc add_cell_nets {inst touched_name} {
-    upvar 1 $touched_name touched
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-
-proc changed_nets {before} {
-    global block
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq
-            [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        add_cell_nets $inst touched
-    }
-    return $touched
-}
-
-proc destroy_wires {nets} {
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
 }
 
 # ----------------------------------------------------------------------------
@@ -213,54 +123,8 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 # ----------------------------------------------------------------------------
 # Markers left by the detailed route
 # ----------------------------------------------------------------------------
-# The route stage ends with its markers listed. Every signal net of a
-# marker is routed again without its non-default rule. In run 34 both
-# markers lay at a supply via column, on clock nets of the tree builder's
-# double-spacing rule. Moving the cells beside them a micron away drew
-# those nets across the columns, and the incremental global route then
-# dropped their rule itself (GRT-0273) and spent half an hour in maze
-# routing.
 set marker_file $report_dir/[expr {$level eq "cooper_meq" ? "5_1_route_drc.rpt" : "5_route_drc.rpt"}]
-if {![file exists $marker_file]} {
-    error "eco.tcl: the route's marker report $marker_file is missing"
-}
-set markers {}
-set marker_in [open $marker_file]
-while {[gets $marker_in line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-        set marker_nets {}
-    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                lappend marker_nets [string map {\\ {}} $name]
-            }
-        }
-    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-                   $line -> x1 y1 x2 y2 layer]} {
-        lappend markers [list $type $marker_nets $x1 $y1 $x2 $y2 $layer]
-    } elseif {[string trim $line] ne ""} {
-        error "eco.tcl: unparsed line in $marker_file: $line"
-    }
-}
-close $marker_in
-puts "eco.tcl: [llength $markers] markers left by the route"
-
-set marker_reroute {}
-foreach marker $markers {
-    lassign $marker type names x1 y1 x2 y2 layer
-    puts "eco.tcl: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $names"
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            puts "eco.tcl: $name loses its non-default rule"
-        }
-        dict set marker_reroute $name $net
-    }
-}
+set marker_reroute [marker_nets $marker_file]
 
 legalize_changed $before
 
@@ -277,44 +141,17 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Should the router still find a pin without an access point, the nets of
-# that cell lose their wires as well and the route is run again, at most
-# three times; any other error ends the stage. The incremental global route
-# is given its report file: without one, run 32's retry stopped with
-# ODB-0269 on a file named after the catch's own script.
 # The database before the route is kept, so that a route can be studied or
-# started again without the repair.
+# started again without the repair. The passes are bounded: run 37's ECO
+# route at the top reached 2 markers at its sixteenth pass and held them
+# for seven more. The hold stage after this one routes the nets of the
+# markers left again.
 write_db $level_dir/5_2_eco_placed.odb
-for {set attempt 1} {1} {incr attempt} {
-    # The error's own message is only its number; the pin is read from the
-    # router's log.
-    utl::teeStringBegin
-    set failed [catch {detailed_route_level $report_dir/5_2_eco_drc.rpt} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt > 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> blocked]} {
-        error "eco.tcl: detailed route failed: $message"
-    }
-    set inst [$block findInst $blocked]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $blocked]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco.tcl: detailed route failed on $blocked, which is not a cell: $message"
-    }
-    puts "eco.tcl: attempt $attempt stopped at a pin of $blocked; its nets are routed again"
-    set again {}
-    add_cell_nets $inst again
-    global_route -start_incremental
-    destroy_wires $again
-    global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
-}
+route_again $report_dir/5_2_eco_drc.rpt $report_dir/5_2_eco_congestion.rpt 16
 
 report_state "after the ECO"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min_max -format end -group_path_count 5
 }
 
-write_db $level_dir/5_route.odb
+write_db $level_dir/5_2_eco.odb
