@@ -50,7 +50,7 @@ check-floorplan-bad-top:
 # Reads the final netlists and parasitics as they stand and builds nothing.
 FLAT_DIR = $(BUILD_DIR)/flat_timing
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-gate-bad
 flat-timing:
 	python3 $(SCRIPTS)/flat_timing.py --build $(BUILD_DIR) --out $(FLAT_DIR) --jobs 3
 
@@ -59,6 +59,13 @@ flat-timing-bad:
 	! python3 $(SCRIPTS)/flat_timing.py --build $(BUILD_DIR) --out $(FLAT_DIR)_bad --jobs 1 \
 	    --fault tile_without_spef > $(BUILD_DIR)/flat_timing_bad.log 2>&1
 	grep '^FLAT TIMING FAIL: .*unannotated drivers' $(BUILD_DIR)/flat_timing_bad.log
+
+# Passes only if the check fails when scan_en is held in shift, which leaves
+# the registers behind the clock gates untimed.
+flat-timing-gate-bad:
+	! python3 $(SCRIPTS)/flat_timing.py --build $(BUILD_DIR) --out $(FLAT_DIR)_gate_bad --jobs 1 \
+	    --fault scan_en_held > $(BUILD_DIR)/flat_timing_gate_bad.log 2>&1
+	grep '^FLAT TIMING FAIL: shift_slow: [0-9]* of [0-9]* scan inputs timed' $(BUILD_DIR)/flat_timing_gate_bad.log
 
 # ----------------------------------------------------------------------------
 # Idle and half-load power shares

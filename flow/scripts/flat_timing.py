@@ -5,8 +5,9 @@
 #
 # Runs flat_timing.tcl in sta for func and shift at SS, TT and FF, a few
 # sessions side by side, and writes one table. A session that fails, a
-# missing netlist or SPEF, a net without parasitics or a line that cannot be
-# read fails the check; negative slack is reported as a miss.
+# missing netlist or SPEF, a net without parasitics, a scan input left
+# untimed or a line that cannot be read fails the check. Negative slack is
+# reported as a miss.
 
 import argparse
 import os
@@ -27,13 +28,14 @@ def fail(message):
     sys.exit(1)
 
 
-def run_session(build, out_dir, mode, corner, skip_tile):
+def run_session(build, out_dir, mode, corner, fault):
     tag = f"{mode}_{corner}"
     result = out_dir / f"{tag}.txt"
     log = out_dir / f"{tag}.log"
     result.unlink(missing_ok=True)
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_DIR=str(build),
-               FLAT_OUT=str(result), FLAT_SKIP_TILE="1" if skip_tile else "0")
+               FLAT_OUT=str(result), FLAT_SKIP_TILE="1" if fault == "tile_without_spef" else "0",
+               FLAT_HOLD_SCAN_EN="1" if fault == "scan_en_held" else "0")
     command = ["sta", "-no_splash", "-exit", str(PROJECT / "flow/scripts/flat_timing.tcl")]
     with open(log, "w") as handle:
         code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env,
@@ -57,6 +59,11 @@ def read_result(tag, code, result, log):
             fail(f"{tag}: {key} missing from {result}")
     if values["tiles"] != "12":
         fail(f"{tag}: {values['tiles']} tiles linked")
+    for key in ("scan_inputs", "scan_inputs_timed"):
+        if not values.get(key, "").isdigit():
+            fail(f"{tag}: {key} missing from {result}")
+    if int(values["scan_inputs"]) == 0 or values["scan_inputs_timed"] != values["scan_inputs"]:
+        fail(f"{tag}: {values['scan_inputs_timed']} of {values['scan_inputs']} scan inputs timed for hold")
     text = log.read_text()
     counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
     gaps = re.findall(r"Annotation: (\d+) unannotated drivers with loads, (\d+) without loads", text)
@@ -75,7 +82,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/flat_timing")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--fault", default="", choices=["", "tile_without_spef"])
+    parser.add_argument("--fault", default="", choices=["", "tile_without_spef", "scan_en_held"])
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -88,12 +95,14 @@ def main():
             fail(f"{path} missing")
 
     sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
-    if args.fault:
-        # The injected fault: one tile is timed without its parasitics.
+    if args.fault == "tile_without_spef":
         print("fault: the first tile has no parasitics")
         sessions = [("func", "slow")]
+    elif args.fault == "scan_en_held":
+        print("fault: scan_en held at 1 in shift, so the clock gates pass no edge")
+        sessions = [("shift", "slow")]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        finished = list(pool.map(lambda item: run_session(build, out_dir, *item, bool(args.fault)),
+        finished = list(pool.map(lambda item: run_session(build, out_dir, *item, args.fault),
                                  sessions))
     table = [(tag, read_result(tag, code, result, log)) for tag, code, result, log in finished]
 

@@ -80,6 +80,18 @@ proc ::sta::all_registers {args} {
 }
 read_sdc $project_dir/constraints/cooper_meq.sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so with scan_en held the registers behind the gates go untimed in shift
+# (1,695 of the tile's 1,696 scan inputs). The scan flops' SE pins take the
+# level instead, and the gates time as in func. FLAT_HOLD_SCAN_EN, set only
+# by the check's injected fault, keeps the port held.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set hold_port [expr {[info exists ::env(FLAT_HOLD_SCAN_EN)] && $::env(FLAT_HOLD_SCAN_EN) eq "1"}]
+if {$mode eq "shift" && !$hold_port} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 set top_mean [mean_clock_arrival clk_core]
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
@@ -100,6 +112,13 @@ puts $out "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 2]"
 puts $out "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 2]"
 puts $out "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 2]"
 puts $out "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 2]"
+
+# Every scan input must be a timed hold endpoint
+set scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+set timed [find_timing_paths -path_delay min -to $scan_inputs -group_path_count [llength $scan_inputs] \
+               -endpoint_path_count 1]
+puts $out "scan_inputs [llength $scan_inputs]"
+puts $out "scan_inputs_timed [llength $timed]"
 close $out
 
 # A driver without a load (a dummy clock load, an unused tie output, an

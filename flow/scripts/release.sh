@@ -29,7 +29,7 @@ checks=(
     scan-sim-tile scan-sim-top scan-sim-bad
     xsim-tile xsim-top xsim-bad
     gating-sim gating-sim-bad
-    flat-timing flat-timing-bad
+    flat-timing flat-timing-bad flat-timing-gate-bad
     handoff handoff-pins-bad handoff-lef-bad
 )
 expected=$((2 + ${#checks[@]}))

@@ -70,7 +70,7 @@ measured each figure (`runs/index.rst`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, functional | 1.125 GHz | tile: setup +7.5 ps at SS, hold +11.5 ps at FF (sign-off, runs 8, 22 and 37); top, run 16: setup +0.4 ps at SS, hold +0.7 ps at FF (pre-freeze RTL); top, frozen RTL, run 35: **setup -235.6 ps at SS** (TNS -11.48 ns, -41.1 ps at TT), **hold -40.8 ps at SS**, -24.5 ps at FF (sign-off) | runs 8, 16, 22, 35 and 37 |
-| Core clock, scan shift | 100 MHz | tile setup +9.12 ns at SS; top setup +581 ps at SS, hold as func (sign-off) | runs 8 and 16 |
+| Core clock, scan shift | 100 MHz | tile setup +9.12 ns at SS (sign-off); top, run 35 (last whole run): setup +8,875.5 ps at SS, **hold -40.8 ps at SS, -32.0 ps at TT, -24.5 ps at FF** on scan links into the tap bank's accumulators, so the top's chains would not shift (sign-off) | runs 8 and 35 |
 | Sample input delay | 355 ps | constrained from the mean clock arrival, met at sign-off | run 16 |
 | Symbol output delay | 445 ps | constrained from the mean clock arrival, met at sign-off (output setup +142.6 ps at SS) | run 16 |
 | Register port delay | 2.25 ns | constrained, met at sign-off | run 16 |
@@ -120,7 +120,7 @@ The project's own checks, each seen to fail on an injected fault:
 | Scan shift through every chain | `make scan-sim-tile scan-sim-top` (fault: `scan-sim-bad`) | pass on both levels; top, run 35's final layout: 17 chains, 2,980 shift cycles, with flop outputs given 10 ps in the cell models (`flow/sims.mk`; without it chains 11, 12 and 14 failed on a zero-delay race behind the ECO's clock delay cells) |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
-| Flat timing across the hierarchy | `make flat-timing` (fault: `flat-timing-bad`) | run 35 misses in func (setup -313.7 ps at SS, -121.4 at TT, -13.6 at FF; hold -27.5 ps at SS), passes in shift |
+| Flat timing across the hierarchy | `make flat-timing` (faults: `flat-timing-bad`, `flat-timing-gate-bad`) | run 35 misses in func (setup -313.7 ps at SS, -121.4 at TT, -13.6 at FF; hold -27.5 ps at SS). Its pass in shift was false: with scan_en held at 1, OpenSTA passes no clock edge through the clock gates, and the registers behind them went untimed (on the tile 1,695 of 1,696 scan inputs). Shift now holds the scan flops' SE pins in place of the port, and a shift session that leaves any scan input untimed fails. |
 | Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
 | Top abstract against the layout | `make handoff RUN=18` (fault: `handoff-lef-bad`) | pass on run 18's top |
 
@@ -131,7 +131,7 @@ Open (each stands in `signoff/pending`):
 | slack | run 35 (last whole run): setup -235.6 ps at SS, hold -40.8 ps at SS, -24.5 ps at FF | The worst paths enter on the sample inputs: a 49 fF port net to the first of nine hold buffers, into a sample register clocked 99 ps before the budget's reference register. The hold misses are scan links into tap bank groups that the ECO's balance delayed, judged there without wires. Commit f7b3c47 corrects the ECO's delay cells; run 37 carries it, not yet routed to the end. The sample input paths need their hold buffers at the ports' end of the net, or less hold to repair. |
 | clocks | run 35: port skew 57.1 ps (limit 44.4), clock slew 76.0 ps at TT on 38 pins | A port register's group delayed by the ECO's balance, and delay cells behind the register taps; commit f7b3c47 delays the taps ahead of their buffers and holds port groups within 25 ps of the mean. |
 | electrical | run 35: slew over 0.32 ns on 147 pins at SS | At the ECO's hold buffers, whose nets the ECO judged without wires; the ECO repairs slew again after them since f7b3c47. |
-| flat timing | run 35: func setup -313.7 ps at SS, hold -27.5 ps at SS | The same sample input paths as sign-off; shift passes. |
+| flat timing | run 35: func setup -313.7 ps at SS, hold -27.5 ps at SS | The same sample input paths as sign-off. Run 35's shift figures left the registers behind the clock gates untimed and are void. |
 | power shares | top's own cells on run 35's final layout: idle 12.1%, half load 58.4% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
