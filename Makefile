@@ -361,7 +361,7 @@ release-bad:
 	@mkdir -p $(BUILD_DIR)/release_bad
 	! PATH=$(CURDIR)/tests/cases/release_stubs:$$PATH bash $(SCRIPTS)/release.sh $(BUILD_DIR)/release_bad 1 0 \
 	    > $(BUILD_DIR)/release_bad.log 2>&1
-	grep '^RELEASE CHECKS FAIL: 2 of 26 items failed' $(BUILD_DIR)/release_bad.log
+	grep '^RELEASE CHECKS FAIL: 2 of 27 items failed' $(BUILD_DIR)/release_bad.log
 	grep '^FAIL  signoff cooper_meq' $(BUILD_DIR)/release_bad/release/verdicts.txt
 	grep '^FAIL  flat-timing ' $(BUILD_DIR)/release_bad/release/verdicts.txt
 

@@ -2,7 +2,10 @@
 // scan_shift_tb.sv  Shift-mode flush of every scan chain of a netlist
 // ============================================================================
 
-`timescale 1ns/1ps
+// Times are in ps, the SDF's unit. Icarus ignores the SDF's TIMESCALE and
+// reads INTERCONNECT delays in the units of the module that calls
+// $sdf_annotate, IOPATH delays in those of the cell.
+`timescale 1ps/1fs
 
 module scan_shift_tb;
 
@@ -17,7 +20,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  always #5 clk = ~clk;
+  always #5ns clk = ~clk;
 
   // ==========================================================================
   // Design in shift mode
@@ -60,6 +63,60 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 `endif
+
+  // ==========================================================================
+  // Delays of the layout
+  // ==========================================================================
+  // +sdf names the level's SDF. At the top, +tile_sdf names the tile's,
+  // which scan_sdf.vh applies to every tile instance.
+  string sdf_file;
+  string tile_sdf;
+
+  initial begin
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("SCAN SIM FAIL: no +sdf file");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+`ifdef TOP_LEVEL
+    if (!$value$plusargs("tile_sdf=%s", tile_sdf)) begin
+      $display("SCAN SIM FAIL: no +tile_sdf file");
+      $finish;
+    end
+`endif
+`include "scan_sdf.vh"
+  end
+
+  // Time since the last rising edge of the bench clock, at 5 ns + n * 10 ns
+  function automatic realtime since_edge();
+    return $realtime - 5ns - 10ns * $floor(($realtime - 5ns) / 10ns);
+  endfunction
+
+  // Scan outputs change a clock-to-output delay after the edge. Without
+  // delays they would change with the edge.
+  realtime least_delay = 10ns;
+  realtime most_delay  = 0;
+
+  always @(scan_out) begin
+    realtime delay;
+    if ($realtime > 20ns) begin
+      delay = since_edge();
+      if (delay < least_delay) begin
+        least_delay = delay;
+      end
+      if (delay > most_delay) begin
+        most_delay = delay;
+      end
+    end
+  end
+
+  // Clock arrival at the flops named in scan_probes.vh, which scan_sim.py
+  // compares with the SDF
+  localparam int MAX_PROBES = 64;
+  string   probe_name  [MAX_PROBES];
+  realtime probe_clock [MAX_PROBES];
+
+`include "scan_probes.vh"
 
   // ==========================================================================
   // Chain lengths and pattern
@@ -131,7 +188,7 @@ module scan_shift_tb;
       mismatches[c] = 0;
       first_bad[c]  = -1;
     end
-    #1;
+    #1ns;
 
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
@@ -169,8 +226,16 @@ module scan_shift_tb;
       end
     end
     $display("%0d chains, %0d shift cycles at 10 ns", CHAINS, cycles);
+    $display("scan outputs change %0.1f to %0.1f ps after the clock edge", least_delay, most_delay);
+    for (int p = 0; p < MAX_PROBES; p++) begin
+      if (probe_name[p] != "") begin
+        $display("clock  %s  %0.3f ps", probe_name[p], probe_clock[p]);
+      end
+    end
     if (failed > 0) begin
       $display("SCAN SIM FAIL: %0d of %0d chains", failed, CHAINS);
+    end else if (least_delay < 1.0 || most_delay < least_delay) begin
+      $display("SCAN SIM FAIL: scan outputs change with the clock edge, so no delays were applied");
     end else begin
       $display("SCAN SIM PASS");
     end

@@ -26,7 +26,7 @@ checks=(
     check-floorplan-tile check-floorplan-bad check-floorplan-top check-floorplan-bad-top
     check-cells-tile check-cells-top check-cells-bad
     power-share-tile power-share-top power-share-bad
-    scan-sim-tile scan-sim-top scan-sim-bad
+    scan-sim-tile scan-sim-top scan-sim-bad scan-sim-race-bad
     xsim-tile xsim-top xsim-bad
     gating-sim gating-sim-bad
     flat-timing flat-timing-bad flat-timing-gate-bad

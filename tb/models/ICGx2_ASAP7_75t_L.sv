@@ -19,4 +19,9 @@ module ICGx2_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latch;
 
+  // Clock path for the SDF's CLK to GCLK delay
+  specify
+    (CLK => GCLK) = 0;
+  endspecify
+
 endmodule
