@@ -119,6 +119,19 @@ def format_values(values):
     return " ".join("()" if value is None else f"({value[0]:.1f}::{value[1]:.1f})" for value in values)
 
 
+def group_end(lines, start):
+    """Index of the line after the parenthesised group opened at start, or
+    None where the group never closes."""
+    depth = 0
+    index = start
+    while index < len(lines):
+        depth += lines[index].count("(") - lines[index].count(")")
+        index += 1
+        if depth == 0:
+            return index
+    return None
+
+
 def read_cells(raw):
     """The cells of an SDF as (celltype, instance, lines, first line number),
     with the header and the closing line."""
@@ -133,14 +146,9 @@ def read_cells(raw):
         index += 1
     while index < len(lines) and lines[index] == " (CELL":
         start = index
-        depth = 0
-        while True:
-            depth += lines[index].count("(") - lines[index].count(")")
-            index += 1
-            if depth == 0:
-                break
-            if index == len(lines):
-                fail(f"{raw}:{start + 1}: CELL never closes")
+        index = group_end(lines, start)
+        if index is None:
+            fail(f"{raw}:{start + 1}: CELL never closes")
         celltype = re.match(r'^\s*\(CELLTYPE "(\S+)"\)$', lines[start + 1])
         instance = re.match(r"^\s*\(INSTANCE ?(\S*)\)$", lines[start + 2])
         if not celltype or not instance:
@@ -190,12 +198,10 @@ def clean_sdf(raw, cleaned, dropped_types, late_pin=None):
             text = lines[number]
             stripped = text.strip()
             if stripped == "(TIMINGCHECK":
-                depth = 0
-                while True:
-                    depth += lines[number].count("(") - lines[number].count(")")
-                    number += 1
-                    if depth == 0:
-                        break
+                end = group_end(lines, number)
+                if end is None:
+                    fail(f"{where(number)}: TIMINGCHECK never closes")
+                number = end
                 continue
             if stripped.startswith("(COND "):
                 path = IOPATH.match(lines[number + 1][:-1])
