@@ -59,6 +59,11 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 35    cooper_meq  sign-off      -235.6       -11,480      -24.5       0         0         7,115       ``top_route.rst``
 36    cooper_meq  global route  stopped      stopped      stopped     not run   not run   not run     ``top_route.rst``
 37    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+38    cooper_meq  clock tree    lost         lost         lost        not run   not run   not run     ``top_route.rst``
+39    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+39    cooper_meq  global route  -24.4        -122.4       +4.3        0         not run   not run     ``top_route.rst``
+39    cooper_meq  extracted     -107.1       -21,967      -81.5       0         1         not run     ``top_route.rst``
+39    cooper_meq  ECO           -32.0        -189         pending     0         pending   not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -162,6 +167,14 @@ the project's extraction, and their sign-off rows the whole sign-off run
 on the final layout (setup and TNS at SS, hold at FF). Run 36 tried the
 balance at global route (4 threads) and stopped there with EST-0104.
 Run 37's tile row is the tile's whole sign-off run on that build's GDS.
+Runs 38 and 39 add the hold stage after the ECO (section 22). Run 38,
+make in an empty build folder with the flow of commit ae1a93a, was lost
+with the machine during the top's clock stage. Run 39 is make at
+commit ae1a93a in an empty build folder, the tile with NUM_CORES=10 and
+the top with NUM_CORES=12. Its tile row is the tile's whole sign-off run,
+its top's rows the global route after repair, the routed top on the
+project's extraction before the ECO, and the ECO's own figures after its
+swaps (hold after the hold stage).
 
 2. Pictures
 ===========

@@ -27,41 +27,42 @@ the rows and the snapshot SRAMs at its ends.
 ## Status
 
 The design is **not signed off**. The lane tile is signed off: its whole
-`signoff` run ends **SIGNOFF PASS** (28 checks, setup +7.5 ps at SS, hold
-+11.5 ps at FF) on the layout of runs 22, 29, 32, 34 and 37, the last
-built by `make` at commit a34e4de with NUM_CORES=10, and its own checks
-pass on it (floorplan, SLVT share, gated flops, scan shift, four-state
-simulation, clock gating, power shares), each with its damaged-input twin.
+`signoff` run ends **SIGNOFF PASS** (27 checks, setup +7.5 ps at SS, hold
++11.5 ps at FF) on run 39's layout, built by `make` at commit ae1a93a with
+NUM_CORES=10 (the figures of runs 22 to 37), and its own checks pass on it
+(floorplan, SLVT share, gated flops, scan shift on the layout's delays,
+four-state simulation, clock gating, power shares), each with its
+damaged-input twin.
 
 The top's last whole `signoff` run is run 35's (`make` at commit 6af3cf6
-from run 34's route), the first final top of the present flow. It ends
-**SIGNOFF FAIL**. Twenty-two checks pass, drc among them. Equiv, rtl and
-ir now pass too (drop 1.67% on VDD, 1.46% on VSS against 2.3%), and
-failed only on their stale pending rows, which are removed; levels fails
-because that run's tile GDS, rewritten by the tile's ECO, had no whole
-run of its own; record compares with run 18's figures. Open are slack
-(**setup -235.6 ps at SS** from the sample inputs, hold -40.8 ps at SS),
-clocks (port skew 57.1 ps against 44.4 ps, clock slew 76.0 ps at TT on 38
-pins) and electrical (slew on 147 pins at SS). The project's flat timing
-on it misses in func (-313.7 ps at SS) and passes in shift.
+from run 34's route). It ends **SIGNOFF FAIL**. Twenty-two checks pass,
+drc among them, and equiv, rtl and ir pass too (drop 1.67% on VDD, 1.46%
+on VSS against 2.3%), failing only on stale pending rows that are now
+removed. Levels failed because that run's tile GDS had no whole run of its
+own, and record compares with run 18's figures. Open are slack (**setup
+-235.6 ps at SS** from the sample inputs; **hold -40.8 ps at SS, -32.0 ps
+at TT and -24.5 ps at FF in both modes**), clocks (port skew 57.1 ps
+against 44.4 ps, clock slew 76.0 ps at TT on 38 pins) and electrical
+(slew on 147 pins at SS). The hold misses are scan links into tap bank
+groups whose clock the ECO's balance delayed, judged there without wires,
+so **the top's scan chains would not shift**. Scan shift of the top counts
+as failing until a final layout passes sign-off's hold in shift and the
+scan shift simulation on its delays. Run 35's own scan shift simulation
+passed only with 10 ps on every flop output, which hides such a race, and
+the project's flat timing read shift as passing only because the registers
+behind the clock gates went untimed; both checks are mended
+(`runs/top_route.rst` section 22).
 
-Run 34's routed clock was out of balance: on the extracted wires the
-register H-tree's west taps came 39 to 82 ps after its east taps and the
-tiles 42 to 115 ps before the top's registers, where the clock stage had
-them within 12 ps, and the worst setup read -104.6 ps (TNS -18,374 ps).
-The ECO now balances the clock on the extracted wires before its swaps
-(`flow/scripts/clock_balance.tcl`); on run 35 that alone took the ECO's
-own figure to -45.6 ps (TNS -1,398 ps), and its route converged (0
-markers). The sign-off's misses are in what the ECO added without wires:
-its delay cells behind the taps, a port group that its delay moved out of
-the window, and its hold buffers on the sample inputs (`runs/top_route.rst`
-section 21). Commit f7b3c47 corrects the first two and repairs slew after
-the hold buffers.
-Run 37 is `make` at commit a34e4de from run 34's route with those
-corrections: its ECO reads -37.2 ps after its swaps (TNS -244 ps), but its
-route held 2 markers over seven passes and was stopped, so it has no final
-layout or sign-off figures. Its tile is run 34's, and its whole tile run
-on that build's GDS ends SIGNOFF PASS.
+The ECO now ends after its route, bounded at sixteen passes, and a hold
+stage follows it (`flow/scripts/eco_hold.tcl`): it times the ECO's routed
+database on its own extraction at SS and FF with the scan links timed
+beside the functional paths, repairs hold to 8 ps, routes the changed nets
+again and extracts again, for at most three rounds. Run 39 is `make` at
+commit ae1a93a in an empty build folder (tile NUM_CORES=10, top 12). Its
+top's ECO reads -32.0 ps after its balance and swaps (TNS -189 ps) and
++8.0 ps of hold on its own estimates. Its ECO route, hold stage, final
+layout and sign-off had not finished when these figures were written, so
+run 39 has no final top figures.
 
 The RTL is frozen at commit dcd4ea2. The table below gives the targets of
 the specification against what has been measured, with the run that
@@ -106,8 +107,8 @@ tile from synthesis to GDS with its hand-off views and its whole sign-off run
 (PASS), and the top from synthesis to GDS: floorplan, pins, power grid with
 the bump feed points of the drop analysis, scan stitching, placement, the
 designed top clock tree (`flow/scripts/cts_top.tcl`, specification section
-2.1), global and detailed routing, one ECO script for both levels on the
-routed database, fill and GDS. The stage scripts share one file of kit
+2.1), global and detailed routing, the ECO and the hold stage after it for both
+levels on the routed database, fill and GDS. The stage scripts share one file of kit
 paths, Liberty lists and stage settings (`flow/scripts/kit.tcl`).
 
 The project's own checks, each seen to fail on an injected fault:
