@@ -63,7 +63,8 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 39    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
 39    cooper_meq  global route  -24.4        -122.4       +4.3        0         not run   not run     ``top_route.rst``
 39    cooper_meq  extracted     -107.1       -21,967      -81.5       0         1         not run     ``top_route.rst``
-39    cooper_meq  ECO           -32.0        -189         pending     0         pending   not run     ``top_route.rst``
+39    cooper_meq  ECO           -32.0        -189         +8.0        0         0         not run     ``top_route.rst``
+39    cooper_meq  ECO extract   -463.0       -31,055      -17.3       0         0         not run     ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -173,8 +174,10 @@ with the machine during the top's clock stage. Run 39 is make at
 commit ae1a93a in an empty build folder, the tile with NUM_CORES=10 and
 the top with NUM_CORES=12. Its tile row is the tile's whole sign-off run,
 its top's rows the global route after repair, the routed top on the
-project's extraction before the ECO, and the ECO's own figures after its
-swaps (hold after the hold stage).
+project's extraction before the ECO, the ECO's own figures after its
+route, and the ECO's routed top on its own extraction as the hold stage
+read it (hold the worst over SS and FF). The hold stage stopped in its
+first round (RSZ-0074), so run 39 has no final top.
 
 2. Pictures
 ===========

@@ -59,10 +59,16 @@ database on its own extraction at SS and FF with the scan links timed
 beside the functional paths, repairs hold to 8 ps, routes the changed nets
 again and extracts again, for at most three rounds. Run 39 is `make` at
 commit ae1a93a in an empty build folder (tile NUM_CORES=10, top 12). Its
-top's ECO reads -32.0 ps after its balance and swaps (TNS -189 ps) and
-+8.0 ps of hold on its own estimates. Its ECO route, hold stage, final
-layout and sign-off had not finished when these figures were written, so
-run 39 has no final top figures.
+top's ECO routed clean and read -32.0 ps (TNS -189 ps) and +8.0 ps of hold
+on its own estimates. On the ECO's own extraction the hold stage read hold
+-17.3 ps, again on the scan links into the tap bank, and setup -463.0 ps
+from the sample inputs: the ECO's hold buffers stand between each port
+and its input buffer, so the port drives the whole net (52.3 fF, slew
+425 ps). The stage put 217 hold buffers in and then stopped in its slew
+repair with RSZ-0074, so run 39 has no final top. The next run needs the
+ports' hold buffers behind their input buffers and a slew repair in the
+hold stage that does not build on the incremental global route
+(`runs/top_route.rst` section 22).
 
 The RTL is frozen at commit dcd4ea2. The table below gives the targets of
 the specification against what has been measured, with the run that
