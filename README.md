@@ -65,10 +65,10 @@ on its own estimates. On the ECO's own extraction the hold stage read hold
 from the sample inputs: the ECO's hold buffers stand between each port
 and its input buffer, so the port drives the whole net (52.3 fF, slew
 425 ps). The stage put 217 hold buffers in and then stopped in its slew
-repair with RSZ-0074, so run 39 has no final top. The next run needs the
-ports' hold buffers behind their input buffers and a slew repair in the
-hold stage that does not build on the incremental global route
-(`runs/top_route.rst` section 22).
+repair with RSZ-0074 on a net whose stored guides reach 1 of its 16
+pins, so run 39 has no final top. The next run needs the ports' hold
+buffers behind their input buffers and fresh guides for the nets that the
+hold stage's slew repair may meet (`runs/top_route.rst` section 22).
 
 The RTL is frozen at commit dcd4ea2. The table below gives the targets of
 the specification against what has been measured, with the run that
