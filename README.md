@@ -124,7 +124,7 @@ The project's own checks, each seen to fail on an injected fault:
 | Floorplan, pins, scan chains, utilization, channels | `make check-floorplan-tile check-floorplan-top` (fault: `check-floorplan-bad`, `check-floorplan-bad-top`) | pass on the placed tile and on run 35's final top (its scan links traced 40 cells deep since commit 63a6a49) |
 | SLVT share and flops behind clock gates | `make check-cells-tile check-cells-top` (fault: `check-cells-bad`) | pass at both levels (runs 8 and 35) |
 | Idle and half-load power shares | `make power-share-tile power-share-top` (fault: `power-share-bad`) | tile pass (run 32: idle 1.7%, half load 38.9%); top, run 35's final layout: idle 12.1% pass, half load 58.4% fail |
-| Scan shift through every chain, on the layout's delays | `make scan-sim-tile scan-sim-top` (faults: `scan-sim-bad`, a flop taken out of a chain; `scan-sim-race-bad`, one flop clocked 1 ns late in the SDF) | tile passes at SS and FF on run 39, and each fault fails its own chain alone. The top has not yet run on a final layout of this flow, so its scan shift counts as failing: run 35's top failed chains 11, 12 and 14 at zero delay and passed only with 10 ps on every flop output, which hides any race. The simulation (Icarus, SDF of one corner a run) takes the early delays of the corner for clock and data alike, without derates or the 8 ps hold uncertainty, so sign-off's hold stays the stricter check. It shifts only, with the scan enable network at zero delay and the logic that shift does not select removed. |
+| Scan shift through every chain, on the layout's delays | `make scan-sim-tile scan-sim-top` (faults: `scan-sim-bad`, a flop taken out of a chain; `scan-sim-race-bad`, one flop clocked 1 ns late in the SDF) | tile passes at SS and FF on run 39, and each fault fails its own chain alone. The top has not yet run on a final layout of this flow, so its scan shift counts as failing: run 35's top failed chains 11, 12 and 14 at zero delay and passed only with 10 ps on every flop output, which hides any race. The simulation (Icarus, SDF of one corner a run) takes the early delays of the corner for clock and data alike, without derates or the 8 ps hold uncertainty, so sign-off's hold stays the stricter check: on run 39's ECO database (a trial, not a final layout) all 17 chains shift at SS and FF where timing reads hold of -14.6 ps at SS. It shifts only, with the scan enable network at zero delay and the logic that shift does not select removed. |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
 | Flat timing across the hierarchy | `make flat-timing` (faults: `flat-timing-bad`, `flat-timing-gate-bad`) | run 35 misses in func (setup -313.7 ps at SS, -121.4 at TT, -13.6 at FF; hold -27.5 ps at SS). Its pass in shift was false: with scan_en held at 1, OpenSTA passes no clock edge through the clock gates, and the registers behind them went untimed (on the tile 1,695 of 1,696 scan inputs). Shift now holds the scan flops' SE pins in place of the port, and a shift session that leaves any scan input untimed fails. On run 39's ECO database (a trial, not a final layout) it times all 23,784 scan inputs and reads hold in shift of -14.6 ps at SS and -17.3 ps at FF, and with scan_en held only 83 are timed and it fails. |
