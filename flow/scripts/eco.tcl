@@ -99,6 +99,7 @@ puts "eco.tcl: $swapped cells swapped to SLVT"
 # Cells before the repair
 # ----------------------------------------------------------------------------
 set before [cell_snapshot]
+set kept_port_nets [keep_port_nets]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -109,16 +110,12 @@ set before [cell_snapshot]
 # inside a block reads a few ps worse than alone. Setup may not fall below
 # zero at SS.
 global_route -start_incremental
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
-}
+repair_slew
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
 # Hold buffers can lengthen a net past the slew limit: run 35's final top
 # read 147 pins over at SS, the worst a hold buffer's input at 675 ps.
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
-}
+repair_slew
 
 # ----------------------------------------------------------------------------
 # Markers left by the detailed route
@@ -146,6 +143,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_conges
 # route at the top reached 2 markers at its sixteenth pass and held them
 # for seven more. The hold stage after this one routes the nets of the
 # markers left again.
+release_port_nets $kept_port_nets
 write_db $level_dir/5_2_eco_placed.odb
 route_again $report_dir/5_2_eco_drc.rpt $report_dir/5_2_eco_congestion.rpt 16
 

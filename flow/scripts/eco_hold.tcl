@@ -54,8 +54,10 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# The margin is the ECO's. A round runs while hold misses the margin or the
-# ECO's route left markers, whose nets are routed again.
+# The margin is the ECO's. A round runs while hold misses the margin, a
+# slew or capacitance limit is broken, or the ECO's route left markers,
+# whose nets are routed again. Slew is repaired ahead of hold (see
+# repair_slew), and the port nets are held as in the ECO.
 set hold_margin 8
 set marker_reroute [marker_nets $report_dir/5_2_eco_drc.rpt]
 set changed 0
@@ -66,19 +68,22 @@ for {set round 1} {$round <= 3} {incr round} {
         report_checks -corner $corner -path_delay min -group_path_count 1 -format full_clock_expanded
     }
     set worst [worst_hold_ps]
-    puts "eco_hold.tcl: round $round, worst hold $worst ps, [dict size $marker_reroute] marker nets"
-    if {$worst >= $hold_margin && [dict size $marker_reroute] == 0} {
+    set limits [limit_violations]
+    puts "eco_hold.tcl: round $round, worst hold $worst ps, $limits slew and capacitance violations,\
+          [dict size $marker_reroute] marker nets"
+    if {$worst >= $hold_margin && $limits == 0 && [dict size $marker_reroute] == 0} {
         break
     }
 
+    set kept_port_nets [keep_port_nets]
     set before [cell_snapshot]
     global_route -start_incremental
+    repair_slew
     if {$worst < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-        if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-            repair_design
-        }
+        repair_slew
     }
+    release_port_nets $kept_port_nets
     legalize_changed $before
     set touched [dict merge [changed_nets $before] $marker_reroute]
     puts "eco_hold.tcl: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] new cells,\
@@ -97,8 +102,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 set worst [worst_hold_ps]
-if {$worst < $hold_margin || [dict size $marker_reroute] > 0} {
-    puts "eco_hold.tcl: after three rounds hold reads $worst ps and [dict size $marker_reroute] marker nets remain"
+if {$worst < $hold_margin || [limit_violations] > 0 || [dict size $marker_reroute] > 0} {
+    puts "eco_hold.tcl: after three rounds hold reads $worst ps, [limit_violations] slew and capacitance\
+          violations and [dict size $marker_reroute] marker nets remain"
 }
 
 # The database is copied unchanged when no round was needed, so the stages

@@ -14,6 +14,86 @@ proc report_state {title} {
 }
 
 # ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+# At the top every sample port lies about 80 um from its first cell, across
+# the channel between the tiles, and its routed net carries about 10 fF. On
+# run 39 the ECO put its hold buffers on 198 of those nets, between port and
+# first cell, and their wires were routed again through the full channel:
+# 9 to 11 fF became 41 to 53 fF, the ports' slew rose to 425 ps and setup
+# read -434 ps at SS on the new extraction. Each signal port's net is held
+# untouched by the ECO's repairs, so hold delay goes behind the port's first
+# cell, among the cells that it drives, and the channel keeps its wires.
+# The tile's ports abut their cells (run 39's tile ECO changed one port net,
+# by 0.4 fF), and the tile is left as it was signed off.
+proc keep_port_nets {} {
+    global block level
+    if {$level ne "cooper_meq"} {
+        return {}
+    }
+    set kept {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
+            continue
+        }
+        dict set kept [$net getName] $net
+    }
+    dict for {name net} $kept {
+        set sta_net [get_nets -quiet $name]
+        if {[llength $sta_net] != 1} {
+            error "eco_steps.tcl: port net $name is not found in the timing graph"
+        }
+        set_dont_touch $sta_net
+        if {![$net isDoNotTouch]} {
+            error "eco_steps.tcl: port net $name could not be held"
+        }
+    }
+    puts "eco_steps.tcl: [dict size $kept] port nets held"
+    return $kept
+}
+
+# The hold is taken off again ahead of writing the database, so that later
+# stages read the design as the flow left it.
+proc release_port_nets {kept} {
+    dict for {name net} $kept {
+        unset_dont_touch [get_nets -quiet $name]
+        if {[$net isDoNotTouch]} {
+            error "eco_steps.tcl: port net $name is still held"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance repair
+# ----------------------------------------------------------------------------
+# Once repair_timing has run in a session, repair_design builds its trees
+# from the stored global routes. On run 39's top the hold stage stopped
+# there (RSZ-0074: the guide of the scan enable fanout net33309, from the
+# repair at global route, reached 1 of its 16 pins), while the same repair
+# ahead of repair_timing built its trees from the placement and ran. The
+# stages therefore repair slew ahead of hold; after hold a stop of this kind
+# ends the repair with its count printed, and the next round or stage times
+# the rest on extracted wires. Any other error ends the stage.
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc repair_slew {} {
+    if {[limit_violations] == 0} {
+        return
+    }
+    if {[catch {repair_design} message]} {
+        if {![string match *RSZ-0074* $message]} {
+            error "eco_steps.tcl: repair_design failed: $message"
+        }
+        puts "eco_steps.tcl: slew repair stopped on a stored global route ($message);\
+              [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+              capacitance violations remain on estimates"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Legalization of new and changed cells
 # ----------------------------------------------------------------------------
 # Only cells that are new or have another master since the snapshot move.
