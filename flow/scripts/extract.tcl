@@ -9,6 +9,30 @@
 set stage_input $::env(EXTRACT_INPUT)
 source [file dirname [info script]]/load.tcl
 
+# Via resistance
+# The technology LEF gives the cut layers no resistance, and OpenRCX then
+# took every via as ideal. On run 40's final top that moved the clock
+# arrivals at SS by 80 to 100 ps and read hold +14.8 ps on a scan link
+# where sign-off read -7.4 ps. The cuts take the kit's own values from
+# setRC.tcl, given there in kilohms.
+set via_count 0
+set rc_in [open $platform_dir/setRC.tcl]
+while {[gets $rc_in line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> cut kilohms]} {
+        set layer [[ord::get_db_tech] findLayer $cut]
+        if {$layer eq "NULL"} {
+            error "extract.tcl: cut layer $cut of setRC.tcl is not in the technology"
+        }
+        $layer setResistance [expr {$kilohms * 1000.0}]
+        incr via_count
+    }
+}
+close $rc_in
+if {$via_count == 0} {
+    error "extract.tcl: setRC.tcl gave no via resistance"
+}
+puts "extract.tcl: $via_count cut layers take the kit's via resistance"
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_OUTPUT)
