@@ -65,6 +65,11 @@ Run   Level       Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  
 39    cooper_meq  extracted     -107.1       -21,967      -81.5       0         1         not run     ``top_route.rst``
 39    cooper_meq  ECO           -32.0        -189         +8.0        0         0         not run     ``top_route.rst``
 39    cooper_meq  ECO extract   -463.0       -31,055      -17.3       0         0         not run     ``top_route.rst``
+40    meq_tile    sign-off      +7.5         0.0          +11.5       0         0         3,479       ``top_route.rst``
+40    cooper_meq  ECO           -32.0        -189         +8.0        0         1         not run     ``top_route.rst``
+40    cooper_meq  ECO extract   -253.5       -1,362       -17.6       0         1         not run     ``top_route.rst``
+40    cooper_meq  hold round 2  -254.9       -1,356       +2.7        0         0         not run     ``top_route.rst``
+40    cooper_meq  sign-off      -183.9       -358.3       -3.6        0         0         7,135       ``top_route.rst``
 ====  ==========  ============  ===========  ===========  ==========  ========  ========  ==========  ========================
 
 Run 4 gives slack before and after the repair that follows global routing.
@@ -178,6 +183,13 @@ project's extraction before the ECO, the ECO's own figures after its
 route, and the ECO's routed top on its own extraction as the hold stage
 read it (hold the worst over SS and FF). The hold stage stopped in its
 first round (RSZ-0074), so run 39 has no final top.
+Run 40 holds the top's port nets in the ECO and repairs slew ahead of hold
+(section 23). It is make at commit 1a2d4fa in run 39's build folder, the
+tile with NUM_CORES=10 (its database and views equal run 39's) and the top
+with NUM_CORES=12 from run 39's route. Its rows give the tile's whole
+sign-off run, the ECO's own figures after its route, the hold stage's
+first and second rounds on their own extraction, and the top's whole
+sign-off run on its final layout (hold at FF; -7.4 ps at SS).
 
 2. Pictures
 ===========
@@ -192,6 +204,8 @@ which the M8 and M9 supply mesh covers most of the die.
 35's final top by unit, its signal routing, its clock trees after the
 clock stage and its ten worst setup paths (section 21 of
 ``top_route.rst``).
+``cooper_meq_run40_units.png`` is run 40's final top by unit (section 23
+of ``top_route.rst``).
 ``cooper_meq_groute_congestion.png`` is the routing congestion of run 5,
 which also shows the floorplan: the 6 x 2 tile array, the spine and the two
 SRAMs at its ends.

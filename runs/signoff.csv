@@ -1,20 +1,22 @@
 name,figure,value
 cooper_meq,bench_latency_cycles,6
+cooper_meq,bench_load_end_ns,1084.14
+cooper_meq,bench_load_start_ns,819.214
 cooper_meq,bench_symbols_per_cycle,12
 cooper_meq,bench_update_latency_cycles,7
-cooper_meq,cell_area_um2,6398.07
+cooper_meq,cell_area_um2,7135.38
 cooper_meq,core_area_um2,106107
 cooper_meq,die_area_um2,109249
 cooper_meq,excepted_endpoints,334
 cooper_meq,exceptions,8
-cooper_meq,hold_slack_ns,-0.003258
+cooper_meq,hold_slack_ns,-0.007364
 cooper_meq,max_delays_ns,0.888889
 cooper_meq,period_ns,0.888889
-cooper_meq,power_mw,36.2069
-cooper_meq,setup_slack_ns,-0.037989
+cooper_meq,power_mw,195.217
+cooper_meq,setup_slack_ns,-0.183926
 cooper_meq,synth_cells,41153
-cooper_meq,timed_endpoints,23682
-cooper_meq,wire_length_um,902723
+cooper_meq,timed_endpoints,23706
+cooper_meq,wire_length_um,919838
 meq_tile,bench_latency_cycles,6
 meq_tile,bench_load_end_ns,1084.14
 meq_tile,bench_load_start_ns,819.214
