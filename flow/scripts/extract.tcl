@@ -10,9 +10,11 @@ set stage_input $::env(EXTRACT_INPUT)
 source [file dirname [info script]]/load.tcl
 
 # Via resistance
-# The technology LEF gives the cut layers no resistance, and OpenRCX then
-# took every via as ideal. On run 40's final top that moved the clock
-# arrivals at SS by 80 to 100 ps and read hold +14.8 ps on a scan link
+# OpenRCX takes a via's resistance from the database's technology, where
+# set_layer_rc -via writes it. The top's placement estimate sets its own
+# correlated values (rc_estimate.tcl, 77.2 ohm on V3 against the kit's
+# 17.2), which its databases kept, so the top's extraction slowed its
+# clock paths: on run 40's final top it read hold +14.8 ps on a scan link
 # where sign-off read -7.4 ps. The cuts take the kit's own values from
 # setRC.tcl, given there in kilohms.
 set via_count 0

@@ -45,12 +45,14 @@ Setup misses by **-183.9 ps at SS** on 5 sample input paths (TNS
 -358.3 ps), port skew reads 53.0 ps against 44.4 ps and clock slew
 75.6 ps at TT on 40 pins, and one pin's slew 327.7 ps at SS against
 320 ps. Run 40's hold stage had read hold +8.0 ps on the project's
-extraction, which gave the cut layers no resistance: with the kit's via
-resistance the same extraction reads sign-off's -7.4 ps exactly, and
-commit ef60d18 sets it for every stage that reads the project's
-extraction. Run 40's layout predates that commit, so the next run starts
-again at the tile's ECO, whose extraction changes
-(`runs/top_route.rst` section 23).
+extraction, which took the vias' resistance from the top's database,
+where the placement estimate had left its own correlated values (77.2 ohm
+on V3 against the kit's 17.2). With the kit's values the same extraction
+reads sign-off's -7.4 ps exactly; commit ef60d18 sets them for every
+extraction of the flow. The tile's databases already carried the kit's
+values, so its extraction and views do not change. Run 40's layout
+predates that commit, and the next run starts again at the top's routed
+extraction (`runs/top_route.rst` section 23).
 
 Run 40 mends the two causes that stopped run 39. The ECO and the hold
 stage hold each port net of the top untouched, so that hold delay goes
@@ -119,7 +121,7 @@ The project's own checks, each seen to fail on an injected fault:
 | Scan shift through every chain, on the layout's delays | `make scan-sim-tile scan-sim-top` (faults: `scan-sim-bad`, a flop taken out of a chain; `scan-sim-race-bad`, one flop clocked 1 ns late in the SDF) | tile passes at SS and FF on run 39's layout (run 40's is the same), and each fault fails its own chain alone. The top passes at SS and FF on run 40's final layout (17 chains, 2,980 shift cycles), where sign-off fails hold in shift by 3.6 to 7.4 ps, so the top's scan shift still counts as failing. The simulation (Icarus, SDF of one corner a run) takes the early delays of the corner for clock and data alike, without derates or the 8 ps hold uncertainty, and shows gross races only; sign-off's hold decides scan shift. With the kit's via resistance in the extraction (commit ef60d18, a trial on run 40's final databases) all 17 chains pass at SS and FF as well. It shifts only, with the scan enable network at zero delay and the logic that shift does not select removed. |
 | Tile clock gates, every gated clock pulse against the bank enables (Verilator) | `make gating-sim` (fault: `gating-sim-bad`) | pass on the frozen RTL, 2,146 edges |
 | Four-state reset simulation (Icarus) | `make xsim-tile xsim-top` (fault: `xsim-bad`) | pass, top on the synthesized netlist of the frozen RTL (run 18, 288 samples) |
-| Flat timing across the hierarchy | `make flat-timing` (faults: `flat-timing-bad`, `flat-timing-gate-bad`) | run 40 on the project's extraction of its build: func setup -229.9 ps at SS, -23.0 ps at TT, +78.1 ps at FF, and hold +14.8 ps at SS, +11.5 ps at TT, +7.7 ps at FF (shift +7.0 ps at FF) with every scan input timed, so it read hold as passing where sign-off fails it. That extraction gave the vias no resistance. With the kit's via resistance (commit ef60d18, a trial on run 40's final databases) it reads setup -184.0 ps at SS and hold -7.4 ps at SS, -5.3 ps at TT and -3.6 ps at FF in func and shift, sign-off's figures. With scan_en held in shift, only 83 scan inputs are timed and the check fails (run 39's ECO database). |
+| Flat timing across the hierarchy | `make flat-timing` (faults: `flat-timing-bad`, `flat-timing-gate-bad`) | run 40 on the project's extraction of its build: func setup -229.9 ps at SS, -23.0 ps at TT, +78.1 ps at FF, and hold +14.8 ps at SS, +11.5 ps at TT, +7.7 ps at FF (shift +7.0 ps at FF) with every scan input timed, so it read hold as passing where sign-off fails it. That extraction took the placement estimate's via resistances, which the top's database kept. With the kit's via resistance (commit ef60d18, a trial on run 40's final databases) it reads setup -184.0 ps at SS and hold -7.4 ps at SS, -5.3 ps at TT and -3.6 ps at FF in func and shift, sign-off's figures. With scan_en held in shift, only 83 scan inputs are timed and the check fails (run 39's ECO database). |
 | Top pin file against the interface order | `make handoff RUN=18` (fault: `handoff-pins-bad`) | pass on run 18's top, 1,085 pins |
 | Top abstract against the layout | `make handoff RUN=18` (fault: `handoff-lef-bad`) | pass on run 18's top |
 
@@ -127,10 +129,10 @@ Open (each stands in `signoff/pending`):
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| slack | run 40 (last whole run): setup -183.9 ps at SS (5 endpoints); hold -7.4 ps at SS, -5.3 ps at TT, -3.6 ps at FF in func and shift | The hold misses are scan links into groups behind the clock balance's delay cells, which the hold stage read at +8 ps and more on an extraction without via resistance; commit ef60d18 gives the project's extraction the kit's via resistance, which reproduces sign-off's figures. The setup misses are sample inputs: the port's first cell, hold buffers of the ECO and of the repair before it (about 625 ps at SS), into a register clocked 84 ps before the reference register, where the same endpoint holds by +205.8 ps at FF. |
+| slack | run 40 (last whole run): setup -183.9 ps at SS (5 endpoints); hold -7.4 ps at SS, -5.3 ps at TT, -3.6 ps at FF in func and shift | The hold misses are scan links into groups behind the clock balance's delay cells, which the hold stage read at +8 ps and more on an extraction with the placement estimate's via resistances; commit ef60d18 gives the project's extraction the kit's via resistance, which reproduces sign-off's figures. The setup misses are sample inputs: the port's first cell, hold buffers of the ECO and of the repair before it (about 625 ps at SS), into a register clocked 84 ps before the reference register, where the same endpoint holds by +205.8 ps at FF. |
 | clocks | run 40: port skew 53.0 ps at SS (limit 44.4, 60 of 975 port registers), clock slew 75.6 ps at TT on 40 pins | Port registers behind the balance's delay cells, and delay cells behind register taps, as on run 35. |
 | electrical | run 40: slew 327.7 ps at SS on one pin (limit 320 ps) | `place26703/Y`, a buffer of the placement repair driving two tile inputs 130 um apart. The hold stage's slew repair sees no violation on its wire-load estimates and otherwise stops on a stale stored guide (RSZ-0074). |
-| flat timing | run 40: func setup -229.9 ps at SS, hold +7.0 ps at FF in shift | Read on an extraction without via resistance; with it (a trial) flat timing equals sign-off. |
+| flat timing | run 40: func setup -229.9 ps at SS, hold +7.0 ps at FF in shift | Read on an extraction with the placement estimate's via resistances; with the kit's (a trial) flat timing equals sign-off. |
 | power shares | top's own cells on run 40's final layout: idle 12.1%, half load 58.4% (limit 55%) | Spine repeaters and clock tree run at about 0.6 of full load at half load, and 2.2 mW of sample repeaters toggle on the random data of invalid beats in every run; the whole block reads 42.9% at half load with the tiles at their own shares (an estimate). The top's own share needs less power in its logic and tree at half load; the RTL is unchanged. Of the 2.2 mW that toggles in every run, 1.21 mW is 2,633 hold buffers on the sample inputs. In the tap bank the per-index update enables gate the step into the adders and toggle every cycle at half load; static selects (an RTL trial, not committed) scale to 0.6 to 0.9 mW saved, not the 1.2 mW needed, and their zeroing condition starts 150 to 280 ps later on the adders' path (`runs/top_route.rst` section 20). |
 
 The locked cell figures are ceilings at twice the planned sizes; the measured sizes by unit are in the specification (section 7.3).
