@@ -91,6 +91,13 @@ for {set round 1} {$round <= 3} {incr round} {
     destroy_wires $touched
     global_route -end_incremental -congestion_report_file $report_dir/5_3_hold_congestion.rpt
 
+    # A round that changed no cell and has no marker would only spend a
+    # route pass on the whole level (18 minutes in run 40's third round).
+    if {[dict size $touched] == 0} {
+        puts "eco_hold.tcl: round $round changed nothing, so the stage ends"
+        break
+    }
+
     set drc_file $report_dir/5_3_hold_${round}_drc.rpt
     route_again $drc_file $report_dir/5_3_hold_congestion.rpt 16
     set marker_reroute [marker_nets $drc_file]
@@ -103,7 +110,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set worst [worst_hold_ps]
 if {$worst < $hold_margin || [limit_violations] > 0 || [dict size $marker_reroute] > 0} {
-    puts "eco_hold.tcl: after three rounds hold reads $worst ps, [limit_violations] slew and capacitance\
+    puts "eco_hold.tcl: at the end hold reads $worst ps, [limit_violations] slew and capacitance\
           violations and [dict size $marker_reroute] marker nets remain"
 }
 
